@@ -1,0 +1,314 @@
+CHAMOLI-PMU interface
+=====================
+
+CHAMOLI-PMU takes two sorted posting lists a tile at a time, one on each
+256-bit AXI4-Stream input, merges them under the tile's operator and returns
+the result on a 256-bit AXI4-Stream output in doc-ID order. Tiles are
+described to the block through the register port before their data arrives.
+This page gives everything that is seen at the ports and registers. The
+CHAMOLI-PMU plan says how it is built.
+
+Entries and beats
+-----------------
+
+A posting entry is 64 bits.
+
+============  ========  ==========================================
+bits          field     meaning
+============  ========  ==========================================
+``[31:0]``    doc ID    unsigned, strictly increasing within a list
+``[47:32]``   tf        term frequency
+``[63:48]``   impact    impact score
+============  ========  ==========================================
+
+A beat carries four entries. Entry ``i`` (0 to 3) is ``tdata[64*i+63:64*i]``
+and is present when ``tkeep[8*i]`` is set. The eight ``tkeep`` bits of an
+entry are always equal on the output. On the inputs only ``tkeep[8*i]`` is
+read. Present entries are contiguous from entry 0, so a beat holds 0 to 4
+entries.
+
+A skip entry has the same 64-bit slot: ``[31:0]`` is the doc ID of posting
+``32*k`` of the list and ``[47:32]`` is its index ``32*k``. Bits ``[63:48]``
+are zero. Only the doc ID is used by the block.
+
+Tile format on each input
+-------------------------
+
+A list of ``L`` postings (0 to 1,920) is sent as follows.
+
+* ``L`` of 1 or more: ``ceil(L/32)`` skip entries in skip beats
+  (``tuser`` = 1), then ``L`` postings in posting beats (``tuser`` = 0),
+  with ``tlast`` on the last posting beat. Only the last skip beat and the
+  last posting beat may hold fewer than four entries.
+* ``L`` = 0: exactly one beat with ``tuser`` = 0, no entry present
+  (``tkeep`` = 0) and ``tlast`` = 1. No skip beat is sent.
+
+So a full list is 15 skip beats and 480 posting beats. The postings of a
+list must be in strictly increasing doc-ID order, and the skip entries must
+be the doc IDs of postings 0, 32, 64 and so on. Both inputs carry the same
+tiles in the same order. Tile ``n`` of list A and tile ``n`` of list B belong
+together and use the ``n``-th descriptor pushed into the tile queue.
+
+Operators
+---------
+
+==========  =========  ===============================================
+``OP``      operator   result
+==========  =========  ===============================================
+0           AND        doc IDs present in both lists
+1           OR         doc IDs present in either list, each once
+2           AND-NOT    entries of A whose doc ID is not in B
+3           (none)     reserved, a descriptor with it is refused
+==========  =========  ===============================================
+
+Where a doc ID is in both lists and the operator is AND or OR, the result
+entry carries that doc ID, the sum of both term frequencies and the sum of
+both impact scores. Each sum saturates at 0xFFFF. Entries of one list only
+(OR) and AND-NOT results are passed unchanged.
+
+Result stream
+-------------
+
+Each tile gives exactly one result packet on ``m_axis``, in tile order. The
+packet holds the result entries in increasing doc-ID order, four to a beat,
+with ``tlast`` on its last beat. Only the last beat may hold fewer than four
+entries. A tile with no result entries gives one beat with ``tkeep`` = 0 and
+``tlast`` = 1. The ``tdata`` bits of entries that are not present are not
+specified. ``m_axis_tuser`` is 1 on the last beat of a tile that had a
+framing error or a lane overflow, and 0 on every other beat.
+
+Ports
+-----
+
+=====================  ===  =====  ==========  ===================================
+port                   dir  width  clock       description
+=====================  ===  =====  ==========  ===================================
+``core_clk``           in   1                  1.0 GHz processing clock
+``core_rst_n``         in   1      async       core domain reset, active low
+``s_axis_a_tdata``     in   256    core_clk    list A data
+``s_axis_a_tkeep``     in   32     core_clk    list A byte keep, read per entry
+``s_axis_a_tuser``     in   1      core_clk    1 on a skip beat
+``s_axis_a_tlast``     in   1      core_clk    last beat of list A of a tile
+``s_axis_a_tvalid``    in   1      core_clk    list A beat valid
+``s_axis_a_tready``    out  1      core_clk    list A beat accepted
+``s_axis_b_*``         ..   ..     core_clk    list B, as list A
+``m_axis_tdata``       out  256    core_clk    result data
+``m_axis_tkeep``       out  32     core_clk    result byte keep
+``m_axis_tuser``       out  1      core_clk    tile error, on the last beat
+``m_axis_tlast``       out  1      core_clk    last beat of a tile's result
+``m_axis_tvalid``      out  1      core_clk    result beat valid
+``m_axis_tready``      in   1      core_clk    result beat accepted
+``reg_clk``            in   1                  200 MHz register clock
+``reg_rst_n``          in   1      async       register domain reset, active low
+``reg_req``            in   1      reg_clk     request
+``reg_we``             in   1      reg_clk     1 for a write
+``reg_addr``           in   8      reg_clk     byte address
+``reg_wdata``          in   32     reg_clk     write data
+``reg_ack``            out  1      reg_clk     transfer done, one cycle
+``reg_rdata``          out  32     reg_clk     read data, valid with reg_ack
+``test_clk``           in   1                  500 MHz test clock
+``test_mode``          in   1      static      1 in scan shift and capture
+``scan_en``            in   1      test_clk    1 for shift, 0 for capture
+``scan_in``            in   48     shift_clk*  scan chain inputs
+``scan_out``           out  48     shift_clk*  scan chain outputs
+``test_frame``         out  1      test_clk    1 in slot 0 of each test frame
+=====================  ===  =====  ==========  ===================================
+
+All three streams follow the AXI4-Stream rules. A beat moves on a rising
+``core_clk`` edge where ``tvalid`` and ``tready`` are both 1. Once
+``m_axis_tvalid`` is 1 the block holds it and the other ``m_axis`` outputs
+steady until the beat moves. On the inputs the block may raise or drop
+``tready`` in any cycle, and the sender may raise or drop ``tvalid``, so
+back-pressure and gaps are allowed on all three streams in any cycle.
+
+The scan bus width follows the scan chains, which are fixed after synthesis
+(see the plan). Bits 0 to 7 are the top's own chains (group 0), and bits
+8 + 10k to 17 + 10k are the chains of lane ``k`` (group ``k`` + 1).
+
+Register transfers
+------------------
+
+A transfer completes on the rising ``reg_clk`` edge where ``reg_req`` and
+``reg_ack`` are both 1. The host raises ``reg_req`` with ``reg_we``,
+``reg_addr`` and ``reg_wdata`` and holds all four steady until that edge.
+``reg_ack`` is 1 for exactly one cycle per transfer, and for a read
+``reg_rdata`` is valid in that cycle. ``reg_rdata`` is 0 in every other
+cycle. The host may keep ``reg_req`` at 1 after the edge, which starts the
+next transfer with the address and data then present.
+
+Registers of the register domain answer in two ``reg_clk`` cycles. Registers
+of the core domain are reached through a handshake between the clocks and
+answer in about eight ``reg_clk`` cycles. Only ``reg_addr[7:2]`` is decoded.
+An address that is not listed reads 0 and ignores writes, and its transfer
+completes like any other.
+
+Register map
+------------
+
+=======  ===============  ======  ======  ==============================================
+address  name             access  domain  contents
+=======  ===============  ======  ======  ==============================================
+0x00     ``ID``           RO      reg     0x43504D55
+0x04     ``TILE_OP``      RW      reg     ``[1:0]`` operator of the next descriptor
+0x08     ``TILE_LEN_A``   RW      reg     ``[10:0]`` length of list A of the next descriptor
+0x0C     ``TILE_LEN_B``   RW      reg     ``[10:0]`` length of list B of the next descriptor
+0x10     ``QUEUE_PUSH``   WO      core    a write pushes the descriptor
+0x14     ``QUEUE_LEVEL``  RO      core    ``[2:0]`` descriptors waiting (0 to 4)
+0x18     ``STATUS``       RO/W1C  core    sticky flags, below
+0x1C     ``CONTROL``      WO      core    ``[0]`` CLEAR
+0x20     ``TILE_COUNT``   RO      core    result packets sent, wrapping at 2^32
+0x24     ``ERROR_COUNT``  RO      core    packets sent with ``m_axis_tuser`` = 1, wrapping
+=======  ===============  ======  ======  ==============================================
+
+``TILE_OP``, ``TILE_LEN_A`` and ``TILE_LEN_B`` are staging registers. Their
+upper bits read 0. A write to ``QUEUE_PUSH`` (any data) copies the three into
+the tile queue as one descriptor. Changing a staging register never changes a
+descriptor already pushed, so an operator written while a tile runs applies
+only to descriptors pushed after the write.
+
+=====  ===============  ========================================================
+bit    name             set when
+=====  ===============  ========================================================
+0      ``FRAME_A``      list A had a framing error
+1      ``FRAME_B``      list B had a framing error
+2      ``OVERFLOW``     a lane dropped a write because its store was full
+3      ``PUSH_FULL``    a push was refused because the queue held four descriptors
+4      ``BAD_DESC``     a push was refused for operator 3 or a length over 1,920
+5      ``HALTED``       set with bit 0 or 1, cleared only by CLEAR
+8      ``BUSY``         (live, not sticky) a tile is being received, merged or sent
+=====  ===============  ========================================================
+
+Writing 1 to bits 0 to 4 clears them. Writing 0 leaves a bit alone, and bits 5
+and 8 ignore writes. Where a flag is set and cleared in the same cycle, it is
+set. ``CONTROL`` reads 0. Writing 1 to CLEAR empties the tile queue, clears
+``HALTED`` and, if the block was halted, makes each input take its next beat
+as the first beat of a new tile. Tiles that have already started are finished
+as usual.
+
+The tile queue
+--------------
+
+The queue holds four descriptors (operator, length A, length B) on
+``core_clk``. A tile starts when the block takes the first beat of the tile
+on either input, and its descriptor is popped then. While the queue is empty
+and no tile has started, both inputs hold ``tready`` at 0, so a tile's data
+always waits for its descriptor. A push that arrives while the queue holds
+four descriptors is refused and sets ``PUSH_FULL``, even if a tile starts in
+the same cycle. A push that is both made to a full queue and carries a bad
+descriptor sets both flags. The next tile's skip beats are taken only once both lists of
+the current tile have ended.
+
+Framing errors
+--------------
+
+Each input is checked against the tile's descriptor. These are framing
+errors:
+
+* a skip beat where a posting beat is due, or a posting beat while skip
+  entries are still due;
+* more or fewer skip entries than ``ceil(L/32)``;
+* ``tlast`` before ``L`` postings have arrived, no ``tlast`` on the beat
+  that brings the count to ``L``, or a beat that takes the count past ``L``
+  (for ``L`` = 0, a first beat that is not the empty beat);
+* a beat with fewer than four entries that is not the last of its section,
+  or whose present entries are not contiguous from entry 0.
+
+A framing error sets ``FRAME_A`` or ``FRAME_B`` (both, where both inputs
+err together), ``HALTED`` and ``ERROR_COUNT`` (when the packet is sent). The tile is finished at once with
+the entries taken so far, and its result packet ends with ``m_axis_tuser`` =
+1. The contents of that packet are not specified beyond the packet format.
+From the error until CLEAR is written, both inputs hold ``tready`` at 1 and
+discard every beat, and no new tile starts. Software stops the memory hub,
+writes CLEAR, pushes the next descriptors and restarts both streams at a tile
+boundary. A descriptor pushed while the block is halted is emptied by the
+CLEAR. A lane overflow also flags the tile's packet but does not halt, and
+the contents of that packet are not specified either.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous at the pins. Either domain
+may be reset alone, and both clocks must run during a reset.
+
+=================  =======================  ===========================================
+reset              minimum low time         while low
+=================  =======================  ===========================================
+``core_rst_n``     16 ``core_clk`` cycles   ``s_axis_*_tready`` and ``m_axis_tvalid`` are 0
+``reg_rst_n``      4 ``reg_clk`` cycles     ``reg_ack`` and ``reg_rdata`` are 0
+=================  =======================  ===========================================
+
+The handshake outputs fall as soon as the reset pin falls, before any clock
+edge, so no beat and no transfer completes while a reset is asserted. Each
+reset leaves its domain's outputs low until its second clock edge after the
+pin rises, and transfers are taken from then on.
+
+A core reset empties the tile queue, clears the status flags and counters,
+and drops every tile in flight. The register domain keeps its staging
+registers. A register transfer to a core register that is pending, or
+arrives, while the core domain is in reset is held and completes after the
+core reset ends. A write that was in progress when ``core_rst_n`` fell is
+then carried out once, after the reset.
+
+A register reset clears the staging registers. The core domain keeps its
+state and tiles continue. A write to a core register that was in progress
+when ``reg_rst_n`` fell may or may not take effect, and the host must repeat
+it. The first transfer after a register reset completes normally.
+
+Test
+----
+
+``test_mode`` is 1 throughout scan testing and 0 in mission mode. A mod-5
+counter on ``test_clk`` divides time into 10 ns frames of five 2 ns slots and
+is held at slot 0 while ``test_mode`` is 0. ``test_frame`` is 1 in the
+``test_clk`` cycle of slot 0, so a tester locks to the frame from it. The
+group clocks are ``test_clk`` pulses, one per frame: in shift (``scan_en`` =
+1) group ``k`` pulses in slot ``k``, and in capture every group pulses in
+slot 0. A change of ``scan_en`` takes effect at the next frame boundary.
+Group 0 is the top's own registers, and group ``k`` + 1 is lane ``k``.
+Scan input of a chain changes after its group's pulse and is sampled at the
+next one, and its scan output is read before its group's next pulse. In test
+mode both reset synchronizers are bypassed, and the reset pins act directly.
+
+Partition ports
+---------------
+
+``merge_lane`` is hardened once and placed four times. All its ports are on
+its south edge.
+
+=================  ===  =====  =============================================
+port               dir  width  description
+=================  ===  =====  =============================================
+``clk``            in   1      core_clk in mission mode, the group clock in test
+``rst_n``          in   1      synchronous reset, active low
+``tile_op``        in   2      operator, read with ``tile_start``
+``tile_start``     in   1      one cycle, starts a tile in this lane
+``lane_idle``      out  1      1 when the list store is free for ``tile_start``
+``lane_overflow``  out  1      with ``dr_last``: the tile dropped a write
+``ld_a_data``      in   256    list A beat, entries in their stream places
+``ld_a_mask``      in   4      entries of the beat that belong to this lane
+``ld_a_last``      in   1      last beat of list A for this lane and tile
+``ld_a_valid``     in   1      beat valid
+``ld_a_ready``     out  1      beat accepted
+``ld_b_*``         ..   ..     list B, as list A
+``dr_data``        out  256    result entries, packed from entry 0
+``dr_mask``        out  4      entries present, contiguous from entry 0
+``dr_last``        out  1      last beat of this lane's result for the tile
+``dr_valid``       out  1      beat valid
+``dr_ready``       in   1      beat accepted
+``test_mode``      in   1      1 in scan test
+``scan_en``        in   1      1 for shift
+``scan_in``        in   10     scan chain inputs
+``scan_out``       out  10     scan chain outputs
+=================  ===  =====  =============================================
+
+A tile in a lane starts with ``tile_start``, which the top raises only in a
+cycle where ``lane_idle`` is 1. The lane then takes the list A and list B
+beats of its range. Every tile gives each lane exactly one ``ld_a_last`` and
+one ``ld_b_last`` beat, which may have an empty mask. The mask of a beat is a
+contiguous run of entries and may start at any entry, because a lane's range
+can begin inside a beat. The lane merges once both lists have ended, and
+returns exactly one result packet per tile on ``dr_*``, ending with
+``dr_last``. A tile without results gives one beat with ``dr_mask`` = 0 and
+``dr_last`` = 1. ``lane_overflow`` is 1 in the cycle where the ``dr_last``
+beat is offered if that tile lost a write, and 0 otherwise. ``lane_idle`` is
+0 during reset.

@@ -1,0 +1,44 @@
+include = "signoff/chamoli_pmu.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/chamoli_pmu/1_synth.v"
+odb = "build/chamoli_pmu/6_final.odb"
+gds = "build/chamoli_pmu/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chamoli_pmu/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chamoli_pmu/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/chamoli_pmu/capture.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "merge_lane"
+lef = "build/merge_lane/views/merge_lane.lef"
+gds = "build/merge_lane/6_final.gds"
+lib = { slow = "build/merge_lane/views/merge_lane_slow.lib", fast = "build/merge_lane/views/merge_lane_fast.lib", typical = "build/merge_lane/views/merge_lane_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in and stitched by the flow after synthesis; the RTL only declares the ports"
