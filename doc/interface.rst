@@ -247,7 +247,9 @@ and drops every tile in flight. The register domain keeps its staging
 registers. A register transfer to a core register that is pending, or
 arrives, while the core domain is in reset is held and completes after the
 core reset ends. A write that was in progress when ``core_rst_n`` fell is
-then carried out once, after the reset.
+either carried out once after the reset, or was carried out before it and
+cleared by it. Software that resets the core domain alone therefore repeats
+the writes it made during the reset's last few ``reg_clk`` cycles.
 
 A register reset clears the staging registers. The core domain keeps its
 state and tiles continue. A write to a core register that was in progress
