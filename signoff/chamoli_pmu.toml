@@ -42,3 +42,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by the flow after synthesis; the RTL only declares the ports"
+
+# Tester clock in mission mode (the frame counter runs on it) and test-mode budgets
+[[timing.clock]]
+name = "test_clk"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.port]]
+name = ["core_clk", "reg_clk", "test_clk", "core_rst_n", "reg_rst_n"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.1]
+load_ff = 5
+
+[[timing.port]]
+name = ["s_axis_a_*", "s_axis_b_*", "m_axis_*", "reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata", "scan_in", "scan_out", "core_rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+input_ns = [1.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["test_frame"]
+output_ns = [0.0, 1.0]
+load_ff = 5

@@ -31,3 +31,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by the flow after synthesis; the RTL only declares the ports"
+
+# Lane port budgets, from the derivation in constraints/merge_lane/*.sdc
+[[timing.port]]
+name = ["ld_a_*", "ld_b_*", "dr_*", "tile_op", "tile_start", "rst_n", "lane_idle", "lane_overflow"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [-0.035, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["ld_a_*", "ld_b_*", "dr_*", "tile_op", "tile_start", "rst_n", "lane_idle", "lane_overflow"]
+modes = ["shift"]
+input_ns = [1.9, 8.25]
+output_ns = [1.9, 8.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["ld_a_*", "ld_b_*", "dr_*", "tile_op", "tile_start", "rst_n", "lane_idle", "lane_overflow"]
+modes = ["capture"]
+input_ns = [-0.05, 0.25]
+output_ns = [-0.09, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx2_ASAP7_75t_R"

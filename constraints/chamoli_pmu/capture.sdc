@@ -1,0 +1,116 @@
+# chamoli_pmu, scan capture with aligned group clocks (ps, fF)
+
+# test_clk
+create_clock -name test_clk -period 2000 [get_ports test_clk]
+set_clock_uncertainty -setup 300 [get_clocks test_clk]
+set_clock_uncertainty -hold 8 [get_clocks test_clk]
+
+# Group clocks
+# In a capture frame every group gate passes the slot 0 pulse, so all five
+# clocks rise together and fall 1 ns later.
+# Group 0 is the top's own registers, core and register domains alike.
+create_generated_clock -name capture_clk0 -source [get_ports test_clk] \
+    -edges {1 2 11} [get_pins u_test_clkgen.u_group_gate0.u_icg/GCLK]
+# Group 1 is u_lane0.
+create_generated_clock -name capture_clk1 -source [get_ports test_clk] \
+    -edges {1 2 11} [get_pins u_test_clkgen.u_group_gate1.u_icg/GCLK]
+# Group 2 is u_lane1.
+create_generated_clock -name capture_clk2 -source [get_ports test_clk] \
+    -edges {1 2 11} [get_pins u_test_clkgen.u_group_gate2.u_icg/GCLK]
+# Group 3 is u_lane2.
+create_generated_clock -name capture_clk3 -source [get_ports test_clk] \
+    -edges {1 2 11} [get_pins u_test_clkgen.u_group_gate3.u_icg/GCLK]
+# Group 4 is u_lane3.
+create_generated_clock -name capture_clk4 -source [get_ports test_clk] \
+    -edges {1 2 11} [get_pins u_test_clkgen.u_group_gate4.u_icg/GCLK]
+set_clock_uncertainty -setup 300 [get_clocks capture_clk*]
+set_clock_uncertainty -hold 8 [get_clocks capture_clk*]
+# test_clk itself also passes the group gates, and every register behind them
+# must see its group clock alone, so test_clk is stopped at the gate outputs.
+set_sense -type clock -stop_propagation -clocks [get_clocks test_clk] \
+    [get_pins u_test_clkgen.u_group_gate*.u_icg/GCLK]
+
+# Mode
+# test_mode is static and 1 in scan test: the clock muxes pass the group clocks
+# and the reset synchronizers are bypassed.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en is 0 through every capture frame, so scan flops take their functional
+# data and clock gates follow their own enables.
+set_case_analysis 0 [get_ports scan_en]
+# With test_mode at 1 the clock muxes ignore core_clk and reg_clk, so both pins
+# are held to keep them out of the analysis.
+set_case_analysis 0 [get_ports {core_clk reg_clk}]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only, so they carry 10%. The lanes' two kinds
+# are loaded only where the top is timed flat or with every macro view, so
+# their derates are applied only where their cells exist.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+foreach macro {fakeram7_64x256 fakeram_256x128} {
+    set lane_sram [get_lib_cells -quiet */$macro]
+    if {[llength $lane_sram] > 0} {
+        set_timing_derate -early 0.90 -cell_delay $lane_sram
+        set_timing_derate -late 1.10 -cell_delay $lane_sram
+    }
+}
+
+# Port drivers and loads
+set functional_inputs [get_ports {
+    s_axis_?_tdata* s_axis_?_tkeep* s_axis_?_tuser s_axis_?_tlast
+    s_axis_?_tvalid m_axis_tready
+    reg_req reg_we reg_addr* reg_wdata*
+    core_rst_n reg_rst_n
+}]
+set functional_outputs [get_ports {
+    s_axis_?_tready
+    m_axis_tdata* m_axis_tkeep* m_axis_tuser m_axis_tlast m_axis_tvalid
+    reg_ack reg_rdata*
+}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $functional_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
+    [get_ports {scan_in* core_clk reg_clk test_clk}]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Scan chains
+# scan_out shows the captured bit of a chain's last flop until the next shift
+# frame, and scan_in keeps its shift budget across the capture frame. Each
+# side gets 4 ns of the 10 ns frame. Bits 0 to 7 are group 0 and each lane
+# has ten.
+foreach {group first last} {0 0 7 1 8 17 2 18 27 3 28 37 4 38 47} {
+    set chain_inputs {}
+    set chain_outputs {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend chain_inputs [get_ports "scan_in\[$bit\]"]
+        lappend chain_outputs [get_ports "scan_out\[$bit\]"]
+    }
+    set outside [at_mean_arrival capture_clk$group]
+    set_input_delay {*}$outside -max 4000 $chain_inputs
+    set_input_delay {*}$outside -min 1000 $chain_inputs
+    set_output_delay {*}$outside -max 4000 $chain_outputs
+    set_output_delay {*}$outside -min 0 $chain_outputs
+}
+
+# Functional ports
+# In scan test every functional port meets a group 0 register, and the tester
+# drives and strobes it like a group 0 scan port. Both resets count among the
+# inputs here, because the synchronizers are bypassed and each pin acts as the
+# synchronous reset of its domain's group 0 flops.
+set outside [at_mean_arrival capture_clk0]
+set_input_delay {*}$outside -max 4000 $functional_inputs
+set_input_delay {*}$outside -min 1000 $functional_inputs
+set_output_delay {*}$outside -max 4000 $functional_outputs
+set_output_delay {*}$outside -min 0 $functional_outputs
+
+# Frame marker
+# The tester samples test_frame on its own test_clk edge, so the pin gets half
+# a test_clk cycle.
+set outside [at_mean_arrival test_clk]
+set_output_delay {*}$outside -max 1000 [get_ports test_frame]
+set_output_delay {*}$outside -min 0 [get_ports test_frame]
