@@ -1,0 +1,224 @@
+// Load of one tile's lists into the four list banks.
+// Beats are stored as received, one word per beat with a non-empty mask, and
+// each list keeps the offset of its first entry and the end of its last one,
+// which is cheaper than realigning the first partial beat. Word j of A goes to
+// bank j mod 4, row j/4, and word j of B to bank (j+2) mod 4, row 63 - j/4.
+// A word whose place the other list already holds is dropped, freezes its
+// list and flags the tile.
+module lane_load (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          scan_en,
+    input  wire          start,
+    input  wire [1:0]    start_op,
+    input  wire          release_tile,
+    input  wire [255:0]  a_data,
+    input  wire [3:0]    a_mask,
+    input  wire          a_last,
+    input  wire          a_valid,
+    output reg           a_ready,
+    input  wire [255:0]  b_data,
+    input  wire [3:0]    b_mask,
+    input  wire          b_last,
+    input  wire          b_valid,
+    output reg           b_ready,
+    output reg  [3:0]    bank_ce,
+    output reg  [23:0]   bank_addr,
+    output reg  [1023:0] bank_wd,
+    output reg           active,
+    output reg           loaded,
+    output reg  [1:0]    tile_op,
+    output reg           tile_overflow,
+    output reg  [1:0]    a_first,
+    output reg  [10:0]   a_end,
+    output reg  [1:0]    b_first,
+    output reg  [10:0]   b_end
+);
+
+    reg       a_last_seen;
+    reg       b_last_seen;
+    reg       a_frozen;
+    reg       b_frozen;
+    reg [8:0] a_words;
+    reg [8:0] b_words;
+
+    // Words arriving this cycle
+    wire a_word;
+    wire b_word;
+
+    assign a_word = a_valid & a_ready & (a_mask != 4'd0);
+    assign b_word = b_valid & b_ready & (b_mask != 4'd0);
+
+    // Place of each arriving word, and the other list's word at that place
+    wire [1:0] a_bank;
+    wire [5:0] a_row;
+    wire [1:0] b_bank;
+    wire [5:0] b_row;
+    wire [8:0] a_opposite;
+    wire [8:0] b_opposite;
+
+    assign a_bank = a_words[1:0];
+    assign a_row = a_words[7:2];
+    assign b_bank = {~b_words[1], b_words[0]};
+    assign b_row = ~b_words[7:2];
+    assign a_opposite = {1'b0, ~a_words[7:2], ~a_words[1], a_words[0]};
+    assign b_opposite = {1'b0, ~b_words[7:2], ~b_words[1], b_words[0]};
+
+    // A place is claimed when its word arrives. Two words that claim the same
+    // place in one cycle keep A's.
+    wire a_drop;
+    wire b_drop;
+    wire a_store;
+    wire b_store;
+
+    assign a_drop = a_frozen | a_words[8] | (a_opposite < b_words);
+    assign b_drop = b_frozen | b_words[8] | (b_opposite < a_words) | (a_word & ~a_drop & (b_opposite == a_words));
+    assign a_store = a_word & ~a_drop;
+    assign b_store = b_word & ~b_drop;
+
+    // Clash of the two arriving words on one bank. A writes and B waits one
+    // cycle in the spill register. B's next word goes to the bank after the
+    // spilled one, and so does A's, so the spill never meets a new word on its
+    // bank and the load never stalls on a clash.
+    reg         spill_valid;
+    reg [1:0]   spill_bank;
+    reg [5:0]   spill_row;
+    reg [255:0] spill_data;
+
+    wire b_spill;
+
+    assign b_spill = b_store & a_store & (a_bank == b_bank);
+
+    integer bank;
+
+    always @(*) begin
+        for (bank = 0; bank < 4; bank = bank + 1) begin
+            if (spill_valid && spill_bank == bank[1:0]) begin
+                bank_ce[bank] = 1'b1;
+                bank_addr[6*bank +: 6] = spill_row;
+                bank_wd[256*bank +: 256] = spill_data;
+            end else if (a_store && a_bank == bank[1:0]) begin
+                bank_ce[bank] = 1'b1;
+                bank_addr[6*bank +: 6] = a_row;
+                bank_wd[256*bank +: 256] = a_data;
+            end else begin
+                bank_ce[bank] = b_store & ~b_spill & (b_bank == bank[1:0]);
+                bank_addr[6*bank +: 6] = b_row;
+                bank_wd[256*bank +: 256] = b_data;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            spill_valid <= 1'b0;
+        end else begin
+            spill_valid <= b_spill;
+        end
+    end
+
+    wire spill_clk;
+
+    clock_gate u_spill_gate (
+        .clk         (clk),
+        .enable      (b_spill),
+        .test_enable (scan_en),
+        .gated_clk   (spill_clk)
+    );
+
+    always @(posedge spill_clk) begin
+        spill_bank <= b_bank;
+        spill_row <= b_row;
+        spill_data <= b_data;
+    end
+
+    // List shape from the masks of the stored words
+    wire [2:0] a_top;
+    wire [1:0] a_low;
+    wire [2:0] b_top;
+    wire [1:0] b_low;
+
+    assign a_top = a_mask[3] ? 3'd4 : a_mask[2] ? 3'd3 : a_mask[1] ? 3'd2 : 3'd1;
+    assign a_low = a_mask[0] ? 2'd0 : a_mask[1] ? 2'd1 : a_mask[2] ? 2'd2 : 2'd3;
+    assign b_top = b_mask[3] ? 3'd4 : b_mask[2] ? 3'd3 : b_mask[1] ? 3'd2 : 3'd1;
+    assign b_low = b_mask[0] ? 2'd0 : b_mask[1] ? 2'd1 : b_mask[2] ? 2'd2 : 2'd3;
+
+    always @(posedge clk) begin
+        if (!rst_n || start) begin
+            a_words <= 9'd0;
+            b_words <= 9'd0;
+            a_end <= 11'd0;
+            b_end <= 11'd0;
+            a_first <= 2'd0;
+            b_first <= 2'd0;
+        end else begin
+            if (a_store) begin
+                a_words <= a_words + 9'd1;
+                a_end <= {a_words, 2'd0} + {8'd0, a_top};
+                if (a_words == 9'd0) begin
+                    a_first <= a_low;
+                end
+            end
+            if (b_store) begin
+                b_words <= b_words + 9'd1;
+                b_end <= {b_words, 2'd0} + {8'd0, b_top};
+                if (b_words == 9'd0) begin
+                    b_first <= b_low;
+                end
+            end
+        end
+    end
+
+    // Tile state
+    wire a_last_next;
+    wire b_last_next;
+    wire done;
+    wire active_next;
+
+    assign a_last_next = ~start & (a_last_seen | (a_valid & a_ready & a_last));
+    assign b_last_next = ~start & (b_last_seen | (b_valid & b_ready & b_last));
+    assign done = active & a_last_seen & b_last_seen & ~spill_valid;
+    assign active_next = start | (active & ~done);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            active <= 1'b0;
+            loaded <= 1'b0;
+            a_last_seen <= 1'b0;
+            b_last_seen <= 1'b0;
+            a_frozen <= 1'b0;
+            b_frozen <= 1'b0;
+            tile_op <= 2'd0;
+            tile_overflow <= 1'b0;
+            a_ready <= 1'b0;
+            b_ready <= 1'b0;
+        end else begin
+            active <= active_next;
+            a_last_seen <= a_last_next;
+            b_last_seen <= b_last_next;
+            a_ready <= active_next & ~a_last_next;
+            b_ready <= active_next & ~b_last_next;
+            if (done) begin
+                loaded <= 1'b1;
+            end else if (release_tile) begin
+                loaded <= 1'b0;
+            end
+            if (start) begin
+                a_frozen <= 1'b0;
+                b_frozen <= 1'b0;
+                tile_op <= start_op;
+                tile_overflow <= 1'b0;
+            end else begin
+                if (a_word && a_drop) begin
+                    a_frozen <= 1'b1;
+                    tile_overflow <= 1'b1;
+                end
+                if (b_word && b_drop) begin
+                    b_frozen <= 1'b1;
+                    tile_overflow <= 1'b1;
+                end
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,44 @@
+// List bank: one fakeram7_64x256 behind a request register.
+// The macro inputs come straight from the register, and ce_in is held low
+// during scan shift so that shifting never accesses the macro.
+module sram_list (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+    input  wire         scan_en,
+    input  wire         ce,
+    input  wire         we,
+    input  wire [5:0]   addr,
+    input  wire [255:0] wd,
+    output wire [255:0] rd
+);
+
+    reg         ce_q;
+    reg         we_q;
+    reg [5:0]   addr_q;
+    reg [255:0] wd_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ce_q <= 1'b0;
+        end else begin
+            ce_q <= ce;
+        end
+    end
+
+    always @(posedge clk) begin
+        we_q <= we;
+        addr_q <= addr;
+        wd_q <= wd;
+    end
+
+    fakeram7_64x256 u_macro (
+        .clk     (clk),
+        .ce_in   (ce_q & ~(test_mode & scan_en)),
+        .we_in   (we_q),
+        .addr_in (addr_q),
+        .wd_in   (wd_q),
+        .rd_out  (rd)
+    );
+
+endmodule
