@@ -1,0 +1,175 @@
+# CHAMOLI-PMU implementation flow, merge_lane first, then chamoli_pmu.
+# A stage reruns when the content of its inputs changes: each stage leaves a
+# stamp named after a hash of its scripts, sources and the stamp before it.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+THREADS ?= 6
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+BUILD := build
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+export FLOW_HOME THREADS
+
+# Stage keys
+TOOLS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
+key = $(shell (echo '$(2)'; echo '$(sort $(1))'; cat $(sort $(wildcard $(1))) /dev/null) | sha256sum | cut -c1-16)
+
+# RTL of a level from its design JSON, or all of rtl/ until that exists
+json_list = $(shell $(PYTHON) -c 'import glob, json, sys; d = json.load(open(sys.argv[1])); print(" ".join(f for p in (d.get(sys.argv[2]) or []) for f in sorted(glob.glob(p))))' $(1) $(2))
+sources = $(if $(wildcard $(1)),$(call json_list,$(1),files),$(sort $(wildcard rtl/*.v)))
+includes = $(if $(wildcard $(1)),$(call json_list,$(1),inc))
+
+# Synthesis: $(1) level, $(2) scripts folder, $(3) RTL files, $(4) include folders
+define yosys_stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/stamps $(BUILD)/$(1)/reports
+	@start=$$(date +%s); \
+	LEVEL=$(1) LEVEL_DIR=$(2) BUILD_DIR=$(BUILD)/$(1) OUT_DIR=$(BUILD)/$(1)/reports \
+	    NETLIST=$(BUILD)/$(1)/1_synth.v RTL_FILES="$(3)" RTL_INC="$(4)" PARAMS="" \
+	    yosys -c flow/lib/synth.tcl > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }; \
+	echo "synth $(1): $$(( $$(date +%s) - start )) s"
+endef
+
+# OpenROAD stages: $(1) level, $(2) scripts folder, $(3) stage, $(4) SDC, $(5) corner
+define openroad_stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/stamps $(BUILD)/$(1)/reports
+	@start=$$(date +%s); \
+	LEVEL=$(1) LEVEL_DIR=$(2) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(4) NETLIST=$(BUILD)/$(1)/1_synth.v CORNER=$(5) \
+	    $(OPENROAD) flow/lib/$(3).tcl > $(BUILD)/$(1)/logs/$(3)$(if $(5),_$(5)).log 2>&1 \
+	    || { grep -v STA-1212 $(BUILD)/$(1)/logs/$(3)$(if $(5),_$(5)).log | tail -20; exit 1; }; \
+	echo "$(3) $(1)$(if $(5), $(5)): $$(( $$(date +%s) - start )) s"
+endef
+
+# A stamp whose database is gone is dropped, so that the stage runs again
+forget = $(if $(wildcard $(2)),,$(shell rm -f $(BUILD)/$(1)/stamps/$(3).*))
+$(call forget,merge_lane,$(BUILD)/merge_lane/1_synth.v,synth)
+$(call forget,merge_lane,$(BUILD)/merge_lane/2_floorplan.odb,floorplan)
+$(call forget,merge_lane,$(BUILD)/merge_lane/3_place.odb,place)
+$(call forget,merge_lane,$(BUILD)/merge_lane/4_cts.odb,clock)
+$(call forget,merge_lane,$(BUILD)/merge_lane/views/merge_lane_fast.lib,views)
+$(call forget,chamoli_pmu,$(BUILD)/chamoli_pmu/1_synth.v,synth)
+$(call forget,chamoli_pmu,$(BUILD)/chamoli_pmu/2_floorplan.odb,floorplan)
+$(call forget,chamoli_pmu,$(BUILD)/chamoli_pmu/3_place.odb,place)
+
+define stamp_done
+	@rm -f $(dir $(1))$(firstword $(subst ., ,$(notdir $(1)))).*
+	@touch $(1)
+endef
+
+# merge_lane
+
+LANE_SDC ?= constraints/merge_lane/func.sdc
+LANE_SCRIPTS ?= flow/merge_lane
+LANE_RTL := $(call sources,designs/merge_lane.json)
+LANE_INC := $(call includes,designs/merge_lane.json)
+LANE_FLOW := $(LANE_SCRIPTS)/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl
+
+lane_synth := $(BUILD)/merge_lane/stamps/synth.$(call key,$(LANE_RTL) flow/lib/synth.tcl $(LANE_SCRIPTS)/setup.tcl,$(TOOLS))
+lane_floorplan := $(BUILD)/merge_lane/stamps/floorplan.$(call key,$(LANE_FLOW) flow/lib/floorplan.tcl $(LANE_SCRIPTS)/floorplan.tcl $(LANE_SCRIPTS)/pdn.tcl $(LANE_SDC),$(lane_synth))
+lane_place := $(BUILD)/merge_lane/stamps/place.$(call key,$(LANE_FLOW) flow/lib/place.tcl $(LANE_SDC),$(lane_floorplan))
+lane_clock := $(BUILD)/merge_lane/stamps/clock.$(call key,$(LANE_FLOW) flow/lib/clock.tcl $(LANE_SCRIPTS)/clock.tcl $(LANE_SCRIPTS)/eco.tcl $(LANE_SDC),$(lane_place))
+lane_views := $(BUILD)/merge_lane/stamps/views.$(call key,$(LANE_FLOW) flow/lib/views.tcl $(LANE_SDC),$(lane_place))
+
+$(lane_synth):
+	$(call yosys_stage,merge_lane,$(LANE_SCRIPTS),$(LANE_RTL),$(LANE_INC))
+	$(call stamp_done,$@)
+
+$(lane_floorplan): | $(lane_synth)
+	$(call openroad_stage,merge_lane,$(LANE_SCRIPTS),floorplan,$(LANE_SDC))
+	$(call stamp_done,$@)
+
+$(lane_place): | $(lane_floorplan)
+	$(call openroad_stage,merge_lane,$(LANE_SCRIPTS),place,$(LANE_SDC))
+	$(call stamp_done,$@)
+
+$(lane_clock): | $(lane_place)
+	$(call openroad_stage,merge_lane,$(LANE_SCRIPTS),clock,$(LANE_SDC))
+	$(call stamp_done,$@)
+
+# One corner a session, so that each view keeps its own clock to output
+$(lane_views): | $(lane_place)
+	$(call openroad_stage,merge_lane,$(LANE_SCRIPTS),views,$(LANE_SDC),SS)
+	$(call openroad_stage,merge_lane,$(LANE_SCRIPTS),views,$(LANE_SDC),TT)
+	$(call openroad_stage,merge_lane,$(LANE_SCRIPTS),views,$(LANE_SDC),FF)
+	$(call stamp_done,$@)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-clock lane-views check-lane lane-widths
+lane-synth: $(lane_synth)
+lane-floorplan: $(lane_floorplan)
+lane-place: $(lane_place)
+lane-clock: $(lane_clock)
+lane-views: $(lane_views)
+
+check-lane: $(lane_place)
+	@LEVEL=merge_lane LEVEL_DIR=$(LANE_SCRIPTS) BUILD_DIR=$(BUILD)/merge_lane \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v STA-1212
+
+# Cell and flop counts at each merge width the architecture accepts
+LANE_WIDTHS := 2 3 4
+lane-widths:
+	@for width in $(LANE_WIDTHS); do \
+	    out=$(BUILD)/merge_lane/width/$$width; mkdir -p $$out; \
+	    LEVEL=merge_lane LEVEL_DIR=$(LANE_SCRIPTS) BUILD_DIR=$(BUILD)/merge_lane OUT_DIR=$$out \
+	        NETLIST=$$out/1_synth.v RTL_FILES="$(LANE_RTL)" RTL_INC="$(LANE_INC)" PARAMS="MERGE_WIDTH=$$width" \
+	        yosys -c flow/lib/synth.tcl > $$out/synth.log 2>&1 || { tail -20 $$out/synth.log; exit 1; }; \
+	    $(PYTHON) -c 'import json, sys; s = json.load(open(sys.argv[1]))["design"]; \
+	        cells = s["num_cells_by_type"]; \
+	        macros = sum(n for c, n in cells.items() if c.startswith("fakeram")); \
+	        flops = sum(n for c, n in cells.items() if "DFF" in c); \
+	        print("MERGE_WIDTH %s: %d cells, %d flops, %d macros" % (sys.argv[2], s["num_cells"] - macros, flops, macros))' \
+	        $$out/synth_stat.json $$width; \
+	done
+
+# chamoli_pmu
+
+TOP_SDC ?= constraints/chamoli_pmu/func.sdc
+TOP_SCRIPTS ?= flow/chamoli_pmu
+TOP_RTL := $(call sources,design.json)
+TOP_INC := $(call includes,design.json)
+TOP_FLOW := $(TOP_SCRIPTS)/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl
+
+top_synth := $(BUILD)/chamoli_pmu/stamps/synth.$(call key,$(TOP_RTL) flow/lib/synth.tcl $(TOP_SCRIPTS)/setup.tcl,$(TOOLS))
+top_floorplan := $(BUILD)/chamoli_pmu/stamps/floorplan.$(call key,$(TOP_FLOW) flow/lib/floorplan.tcl $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/pdn.tcl $(TOP_SCRIPTS)/hub_pins.txt $(TOP_SDC),$(top_synth) $(lane_views))
+top_place := $(BUILD)/chamoli_pmu/stamps/place.$(call key,$(TOP_FLOW) flow/lib/place.tcl $(TOP_SDC),$(top_floorplan))
+
+$(top_synth):
+	$(call yosys_stage,chamoli_pmu,$(TOP_SCRIPTS),$(TOP_RTL),$(TOP_INC))
+	$(call stamp_done,$@)
+
+$(top_floorplan): | $(top_synth) $(lane_views)
+	$(call openroad_stage,chamoli_pmu,$(TOP_SCRIPTS),floorplan,$(TOP_SDC))
+	$(call stamp_done,$@)
+
+$(top_place): | $(top_floorplan)
+	$(call openroad_stage,chamoli_pmu,$(TOP_SCRIPTS),place,$(TOP_SDC))
+	$(call stamp_done,$@)
+
+.PHONY: top-synth top-floorplan top-place check-top
+top-synth: $(top_synth)
+top-floorplan: $(top_floorplan)
+top-place: $(top_place)
+
+check-top: $(top_place) $(lane_place)
+	@LEVEL=chamoli_pmu LEVEL_DIR=$(TOP_SCRIPTS) BUILD_DIR=$(BUILD)/chamoli_pmu \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v STA-1212
+
+# Both levels, and the pieces that CI calls
+
+.PHONY: all ci ci-lane clean-lane clean-top
+all: $(lane_views) $(top_place)
+
+ci: ci-lane
+
+ci-lane:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory check-lane || status=$$?; \
+	echo "ci-lane: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+clean-lane:
+	rm -rf $(BUILD)/merge_lane/stamps $(BUILD)/merge_lane/*.odb $(BUILD)/merge_lane/1_synth.v $(BUILD)/merge_lane/views
+
+clean-top:
+	rm -rf $(BUILD)/chamoli_pmu/stamps $(BUILD)/chamoli_pmu/*.odb $(BUILD)/chamoli_pmu/1_synth.v

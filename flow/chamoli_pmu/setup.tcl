@@ -1,0 +1,61 @@
+# chamoli_pmu settings, by stage
+
+set design_name chamoli_pmu
+
+# Synthesis
+set synth_vts {RVT LVT}
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL*}
+set abc_delay_ps 1000
+set abc_driver BUFx2_ASAP7_75t_R
+# Load on each ABC output, four buffer inputs as the platform takes it
+set abc_load_ff 3.898
+# The lane's RTL names its own SRAMs, which synthesis here only needs to know
+set synth_extra_masters {fakeram7_64x256 fakeram_256x128}
+
+# Views: the lanes are the placed lane's abstract and timing models
+set liberty_vts {RVT LVT SLVT}
+set macro_masters {fakeram7_128x64}
+set lane_views [file join [file dirname $::env(BUILD_DIR)] merge_lane views]
+set hardened_blocks [list merge_lane [dict create \
+    lef [file join $lane_views merge_lane.lef] \
+    SS [file join $lane_views merge_lane_slow.lib] \
+    TT [file join $lane_views merge_lane_typical.lib] \
+    FF [file join $lane_views merge_lane_fast.lib]]]
+
+# Floorplan
+set die_margin 2.16
+set lane_channel 12.0
+# About 800 signals pass each side of the centre on M2, M4 and M6
+set band_minimum 40.0
+set macro_halo 2.16
+set skip_gap 24.0
+set pin_length 0.24
+set south_pin_layer M5
+set west_pin_layer M4
+set pin_pitch_tracks 4
+
+# Power grid
+set tap_distance 25
+set bump_pitch 50.0
+set top_supply_layer M9
+
+# Scan: group 0 is the top's own flops. The synchronizers and the test clock
+# generator stay out of the chains. A two-flop synchronizer is named by its
+# first stage, and the flow finds the second from it.
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains 8
+set scan_max_length 500
+set scan_exclude {u_core_reset.* u_reg_reset.* u_test_clkgen.*}
+set scan_exclude_sync {u_reg_cdc.u_*_sync.stage1_reg}
+set scan_not_last {*stage1*}
+
+# Placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* *_SL}
+set place_density 0.60
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4

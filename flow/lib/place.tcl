@@ -1,0 +1,37 @@
+# Placement stage: global placement, scan chains, electrical repair, detailed placement
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir lib scan.tcl]
+
+load_stage 2_floorplan SS
+read_constraints
+source [file join $platform_dir setRC.tcl]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Global placement
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+save_stage 3_1_global
+
+# Scan chains by location
+scan_stitch
+check_constraints place
+
+# Electrical repair. repair_design skips a net under case analysis, so the
+# scan enable is freed for its buffer tree and then held at its mission value.
+estimate_parasitics -placement
+buffer_ports
+unset_case_analysis [get_ports $scan_enable]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable]
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+check_macros
+check_supply 1
+
+estimate_parasitics -placement
+report_stage place
+save_stage 3_place

@@ -1,0 +1,11 @@
+# Lane clock tree from clk
+
+# The platform's clock wire (51 ohm/um) is far above M5's 19, which the tree
+# routes on, and sizes the tree for a load it never sees.
+set_wire_rc -clock -layer M5
+
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -sink_clustering_enable \
+    -repair_clock_nets

@@ -1,0 +1,50 @@
+# merge_lane settings, by stage
+
+set design_name merge_lane
+
+# Synthesis
+set synth_vts {RVT LVT}
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL*}
+set abc_delay_ps 1000
+set abc_driver BUFx2_ASAP7_75t_R
+# Load on each ABC output, four buffer inputs as the platform takes it
+set abc_load_ff 3.898
+set synth_extra_masters {}
+
+# Views
+set liberty_vts {RVT LVT SLVT}
+set macro_masters {fakeram7_64x256 fakeram_256x128}
+set hardened_blocks {}
+
+# Floorplan
+set target_utilization 0.52
+set macro_halo 5.0
+set core_margins {bottom 2.16 top 0.54 left 0.54 right 0.54}
+set pin_layers {M3 M5}
+set pin_length 0.24
+set pin_pitch_tracks 2
+
+# Power grid
+set tap_distance 25
+set supply_pin_layer M6
+set top_supply_layer M6
+
+# Scan
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains 10
+set scan_max_length 500
+set scan_exclude {}
+set scan_exclude_sync {}
+set scan_not_last {*stage1*}
+
+# Placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* *_SL}
+# A site of padding on each side takes the placed area to 69% of the rows
+set place_density 0.70
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4

@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that decided something, with a short record beside this
+file. Timing is setup at the slow corner (SS, 0.63 V, 100 C) with the func
+SDC. Before the clock stage the clocks are ideal and parasitics are placement
+estimates, and any slack through an SRAM rests on its typical-only view. Area
+is standard-cell area without taps. A dash marks a figure that the stage does
+not produce yet.
+
+=================  ===========  ==========  ========  ========  ====  ========  ===  ==========
+record             level        stage       WNS (ps)  TNS (ns)  hold  overflow  DRC  area (um2)
+=================  ===========  ==========  ========  ========  ====  ========  ===  ==========
+synth_width        merge_lane   synthesis   \-        \-        \-    \-        \-   2,961
+place_first        merge_lane   placement   -132.4    -17.2     \-    \-        \-   3,514
+place_first        chamoli_pmu  placement   -1,408.5  -50.6     \-    \-        \-   5,829
+clock_first        merge_lane   clock tree  +0.8      0         \-    \-        \-   3,692
+ci_checks          merge_lane   placement   -132.4    -17.2     \-    \-        \-   3,514
+=================  ===========  ==========  ========  ========  ====  ========  ===  ==========
