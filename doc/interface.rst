@@ -136,9 +136,11 @@ A transfer completes on the rising ``reg_clk`` edge where ``reg_req`` and
 cycle. The host may keep ``reg_req`` at 1 after the edge, which starts the
 next transfer with the address and data then present.
 
-Registers of the register domain answer in two ``reg_clk`` cycles. Registers
-of the core domain are reached through a handshake between the clocks and
-answer in about eight ``reg_clk`` cycles. Only ``reg_addr[7:2]`` is decoded.
+Registers of the register domain raise ``reg_ack`` on the third ``reg_clk``
+edge after the request is driven, at the latest. Registers of the core
+domain are reached through a handshake between the clocks and answer within
+sixteen ``reg_clk`` cycles (six at the clocks' nominal periods). A read of a
+write-only register returns 0. Only ``reg_addr[7:2]`` is decoded.
 An address that is not listed reads 0 and ignores writes, and its transfer
 completes like any other.
 
@@ -242,8 +244,10 @@ edge, so no beat and no transfer completes while a reset is asserted. Each
 reset leaves its domain's outputs low until its second clock edge after the
 pin rises, and transfers are taken from then on.
 
-A core reset empties the tile queue, clears the status flags and counters,
-and drops every tile in flight. The register domain keeps its staging
+A core reset empties the tile queue, clears the status flags (``HALTED``
+too) and counters, and drops every tile in flight. A core-register read that
+spans a core reset returns either the value before the reset or the value
+after it. The register domain keeps its staging
 registers. A register transfer to a core register that is pending, or
 arrives, while the core domain is in reset is held and completes after the
 core reset ends. A write that was in progress when ``core_rst_n`` fell is
@@ -259,7 +263,8 @@ it. The first transfer after a register reset completes normally.
 Test
 ----
 
-``test_mode`` is 1 throughout scan testing and 0 in mission mode. A mod-5
+``test_mode`` is 1 throughout scan testing and 0 in mission mode.
+``test_frame`` is 0 while ``test_mode`` is 0. A mod-5
 counter on ``test_clk`` divides time into 10 ns frames of five 2 ns slots and
 is held at slot 0 while ``test_mode`` is 0. ``test_frame`` is 1 in the
 ``test_clk`` cycle of slot 0, so a tester locks to the frame from it. The
