@@ -264,13 +264,18 @@ Test
 ----
 
 ``test_mode`` is 1 throughout scan testing and 0 in mission mode.
-``test_frame`` is 0 while ``test_mode`` is 0. A mod-5
+``test_frame`` is 1 while ``test_mode`` is 0. A mod-5
 counter on ``test_clk`` divides time into 10 ns frames of five 2 ns slots and
 is held at slot 0 while ``test_mode`` is 0. ``test_frame`` is 1 in the
 ``test_clk`` cycle of slot 0, so a tester locks to the frame from it. The
 group clocks are ``test_clk`` pulses, one per frame: in shift (``scan_en`` =
 1) group ``k`` pulses in slot ``k``, and in capture every group pulses in
-slot 0. A change of ``scan_en`` takes effect at the next frame boundary.
+slot 0. ``scan_en`` is sampled once a frame, on the falling ``test_clk``
+edge in slot 4, and the value taken there holds for the whole next frame, so
+a change never adds or drops a group pulse. To go from shift to capture, the
+tester lowers ``scan_en`` after group 4's shift pulse and before that falling
+edge, and from capture to shift at any time after the capture pulse and
+before the same edge.
 Group 0 is the top's own registers, and group ``k`` + 1 is lane ``k``.
 Scan input of a chain changes after its group's pulse and is sampled at the
 next one, and its scan output is read before its group's next pulse. In test
