@@ -160,7 +160,32 @@ check-top: $(top_place) $(lane_place)
 .PHONY: all ci ci-lane clean-lane clean-top
 all: $(lane_views) $(top_place)
 
-ci: ci-lane
+# CI: the model's tests, the four-state check, the bench and mutants at both
+# levels, the lane through placement with its floorplan check, and the early
+# sign-off of both levels. Each step stops the run when it fails.
+SIGNOFF_CORES ?= 8
+CI_OUT := $(BUILD)/ci
+
+ci: model-test xcheck function-top function-lane ci-lane early-lane early-top
+
+.PHONY: model-test xcheck function-top function-lane early-lane early-top
+model-test:
+	$(PYTHON) -m unittest discover -s model
+
+xcheck:
+	scripts/xcheck.sh
+
+function-top:
+	signoff run signoff/chamoli_pmu.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/chamoli_pmu
+
+function-lane:
+	signoff run signoff/merge_lane.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/merge_lane
+
+early-lane: $(lane_place) $(lane_views)
+	signoff run signoff/merge_lane.toml --early $(BUILD)/merge_lane/3_place.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/merge_lane.early
+
+early-top: $(top_synth) $(lane_views)
+	signoff run signoff/chamoli_pmu.toml --early $(BUILD)/chamoli_pmu/1_synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/chamoli_pmu.early
 
 ci-lane:
 	@start=$$(date +%s); status=0; \

@@ -19,6 +19,10 @@ name = "capture"
 sdc = ["constraints/merge_lane/capture.sdc"]
 
 [[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.v"]
 

@@ -70,19 +70,22 @@ module xcheck_tb;
     wire [6:0] control = {s_axis_a_tready, s_axis_b_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, reg_ack, test_frame};
 
     initial begin
+        // +no_reset never asserts either reset, to show the check failing
         if ($test$plusargs("no_reset"))
             skip_reset = 1'b1;
-        if (!skip_reset) begin
-            #40;
+        if (skip_reset) begin
             core_rst_n = 1'b1;
             reg_rst_n = 1'b1;
         end
+        #40;
+        core_rst_n = 1'b1;
+        reg_rst_n = 1'b1;
         for (cycle = 0; cycle < 200; cycle = cycle + 1) begin
             @(negedge core_clk);
             if (cycle > 60 && ^control === 1'bx) begin
                 errors = errors + 1;
                 if (errors < 5)
-                    $display("XCHECK unknown control output at %0t ns: tready_a/b tvalid tlast tuser ack frame = %b", $time, control);
+                    $display("XCHECK unknown control output at time %0t: tready_a/b tvalid tlast tuser ack frame = %b", $time, control);
             end
         end
         if (errors == 0)
