@@ -43,8 +43,10 @@ module chamoli_pmu (
     wire       clk;
     wire       clk_reg;
     wire [3:0] clk_lane;
+    wire       port_rst_n;
     wire       rst_n;
     wire       rst_reg_n;
+    wire       core_rst_reg_n;
     reg  [3:0] lane_rst_n;
 
     test_clkgen u_test_clkgen (
@@ -59,9 +61,21 @@ module chamoli_pmu (
         .clk_lane     (clk_lane)
     );
 
+    // The stream handshakes are forced low by u_core_reset alone, whose
+    // output drives only those gates and the second synchronizer, so the
+    // gates never sit behind the reset tree of the logic. The second
+    // synchronizer drives that tree and releases two edges later. Its clear
+    // comes from the first, so synthesis cannot merge the two.
     reset_sync u_core_reset (
         .clk         (clk),
         .rst_n_async (core_rst_n),
+        .test_mode   (test_mode),
+        .rst_n       (port_rst_n)
+    );
+
+    reset_sync u_core_logic_reset (
+        .clk         (clk),
+        .rst_n_async (port_rst_n),
         .test_mode   (test_mode),
         .rst_n       (rst_n)
     );
@@ -73,9 +87,19 @@ module chamoli_pmu (
         .rst_n       (rst_reg_n)
     );
 
-    // One reset flop per lane, placed at the lane
+    // Core reset as seen on reg_clk, for the register port's acknowledge
+    reset_sync u_core_reset_reg_clk (
+        .clk         (clk_reg),
+        .rst_n_async (core_rst_n),
+        .test_mode   (test_mode),
+        .rst_n       (core_rst_reg_n)
+    );
+
+    // One reset flop per lane, placed at the lane. Each lane's flop is fed
+    // from the one before, so the four stay distinct and the lanes leave
+    // reset one cycle apart.
     always @(posedge clk) begin
-        lane_rst_n <= {4{rst_n}};
+        lane_rst_n <= {lane_rst_n[2:0], rst_n};
     end
 
     // Input slices
@@ -107,6 +131,7 @@ module chamoli_pmu (
     stream_in u_stream_a (
         .clk          (clk),
         .rst_n        (rst_n),
+        .port_rst_n   (port_rst_n),
         .scan_en      (scan_en),
         .s_tdata      (s_axis_a_tdata),
         .s_tkeep      ({s_axis_a_tkeep[24], s_axis_a_tkeep[16], s_axis_a_tkeep[8], s_axis_a_tkeep[0]}),
@@ -130,6 +155,7 @@ module chamoli_pmu (
     stream_in u_stream_b (
         .clk          (clk),
         .rst_n        (rst_n),
+        .port_rst_n   (port_rst_n),
         .scan_en      (scan_en),
         .s_tdata      (s_axis_b_tdata),
         .s_tkeep      ({s_axis_b_tkeep[24], s_axis_b_tkeep[16], s_axis_b_tkeep[8], s_axis_b_tkeep[0]}),
@@ -278,6 +304,7 @@ module chamoli_pmu (
     splitter u_splitter (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .prepare        (prepare),
         .count_a        (count_a),
         .count_b        (count_b),
@@ -474,6 +501,7 @@ module chamoli_pmu (
     drain u_drain (
         .clk            (clk),
         .rst_n          (rst_n),
+        .port_rst_n     (port_rst_n),
         .scan_en        (scan_en),
         .dr_data        (dr_data),
         .dr_mask        (dr_mask),
@@ -511,7 +539,7 @@ module chamoli_pmu (
     reg_port u_reg_port (
         .clk            (clk_reg),
         .rst_n          (rst_reg_n),
-        .core_rst_n     (rst_n),
+        .core_rst_n     (core_rst_reg_n),
         .reg_req        (reg_req),
         .reg_we         (reg_we),
         .reg_addr       (reg_addr),

@@ -83,8 +83,20 @@ module distributor (
     always @(posedge clk) begin
         idle_tap <= lane_idle;
         idle_centre <= idle_tap;
-        lane_tile_op <= {4{op}};
     end
+
+    // Each lane's operator flop loads only with that lane's start, so the
+    // four copies stay apart and each is steady while its lane reads it
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_lane_op
+            always @(posedge clk) begin
+                if (start_request[k]) begin
+                    lane_tile_op[2*k +: 2] <= op;
+                end
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -7,6 +7,7 @@
 module drain (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          port_rst_n,
     input  wire          scan_en,
     input  wire [1023:0] dr_data,
     input  wire [15:0]   dr_mask,
@@ -219,7 +220,7 @@ module drain (
     );
 
     // Side-band outputs are held at 0 between beats, so they are known after reset
-    assign m_axis_tvalid = stream_valid & rst_n;
+    assign m_axis_tvalid = stream_valid & port_rst_n;
     assign m_axis_tuser = stream_user & stream_valid;
     assign m_axis_tlast = stream_last & stream_valid;
 

@@ -4,7 +4,7 @@
 // which is cheaper than realigning the first partial beat. Word j of A goes to
 // bank j mod 4, row j/4, and word j of B to bank (j+2) mod 4, row 63 - j/4.
 // A word whose place the other list already holds is dropped, freezes its
-// list and flags the tile.
+// list and flags the tile. Every load input is registered at the port first.
 module lane_load (
     input  wire          clk,
     input  wire          rst_n,
@@ -42,39 +42,118 @@ module lane_load (
     reg [8:0] a_words;
     reg [8:0] b_words;
 
+    // Input registers. Every beat taken at the port is held here for one
+    // cycle and always leaves the next, because the store below never stalls,
+    // so the stage needs no back-pressure of its own.
+    reg         a_in_valid;
+    reg [255:0] a_in_data;
+    reg [3:0]   a_in_mask;
+    reg         a_in_last;
+    reg         b_in_valid;
+    reg [255:0] b_in_data;
+    reg [3:0]   b_in_mask;
+    reg         b_in_last;
+
+    wire a_accept;
+    wire b_accept;
+    wire a_in_clk;
+    wire b_in_clk;
+
+    assign a_accept = a_valid & a_ready;
+    assign b_accept = b_valid & b_ready;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            a_in_valid <= 1'b0;
+            b_in_valid <= 1'b0;
+        end else begin
+            a_in_valid <= a_accept;
+            b_in_valid <= b_accept;
+        end
+    end
+
+    clock_gate u_a_in_gate (
+        .clk         (clk),
+        .enable      (a_accept),
+        .test_enable (scan_en),
+        .gated_clk   (a_in_clk)
+    );
+
+    clock_gate u_b_in_gate (
+        .clk         (clk),
+        .enable      (b_accept),
+        .test_enable (scan_en),
+        .gated_clk   (b_in_clk)
+    );
+
+    always @(posedge a_in_clk) begin
+        a_in_data <= a_data;
+        a_in_mask <= a_mask;
+        a_in_last <= a_last;
+    end
+
+    always @(posedge b_in_clk) begin
+        b_in_data <= b_data;
+        b_in_mask <= b_mask;
+        b_in_last <= b_last;
+    end
+
     // Words arriving this cycle
     wire a_word;
     wire b_word;
 
-    assign a_word = a_valid & a_ready & (a_mask != 4'd0);
-    assign b_word = b_valid & b_ready & (b_mask != 4'd0);
+    assign a_word = a_in_valid & (a_in_mask != 4'd0);
+    assign b_word = b_in_valid & (b_in_mask != 4'd0);
 
-    // Place of each arriving word, and the other list's word at that place
+    // Place of each arriving word
     wire [1:0] a_bank;
     wire [5:0] a_row;
     wire [1:0] b_bank;
     wire [5:0] b_row;
-    wire [8:0] a_opposite;
-    wire [8:0] b_opposite;
 
     assign a_bank = a_words[1:0];
     assign a_row = a_words[7:2];
     assign b_bank = {~b_words[1], b_words[0]};
     assign b_row = ~b_words[7:2];
-    assign a_opposite = {1'b0, ~a_words[7:2], ~a_words[1], a_words[0]};
-    assign b_opposite = {1'b0, ~b_words[7:2], ~b_words[1], b_words[0]};
 
     // A place is claimed when its word arrives. Two words that claim the same
-    // place in one cycle keep A's.
+    // place in one cycle keep A's. The place checks are registered from the
+    // next word counts, so the bank selects start from flops.
+    reg a_blocked;
+    reg b_blocked;
+    reg b_meets;
+
     wire a_drop;
     wire b_drop;
     wire a_store;
     wire b_store;
 
-    assign a_drop = a_frozen | a_words[8] | (a_opposite < b_words);
-    assign b_drop = b_frozen | b_words[8] | (b_opposite < a_words) | (a_word & ~a_drop & (b_opposite == a_words));
+    assign a_drop = a_frozen | a_blocked;
+    assign b_drop = b_frozen | b_blocked | (a_word & ~a_drop & b_meets);
     assign a_store = a_word & ~a_drop;
     assign b_store = b_word & ~b_drop;
+
+    wire [8:0] a_words_next;
+    wire [8:0] b_words_next;
+    wire [8:0] a_opposite_next;
+    wire [8:0] b_opposite_next;
+
+    assign a_words_next = start ? 9'd0 : a_words + {8'd0, a_store};
+    assign b_words_next = start ? 9'd0 : b_words + {8'd0, b_store};
+    assign a_opposite_next = {1'b0, ~a_words_next[7:2], ~a_words_next[1], a_words_next[0]};
+    assign b_opposite_next = {1'b0, ~b_words_next[7:2], ~b_words_next[1], b_words_next[0]};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            a_blocked <= 1'b0;
+            b_blocked <= 1'b0;
+            b_meets <= 1'b0;
+        end else begin
+            a_blocked <= a_words_next[8] | (a_opposite_next < b_words_next);
+            b_blocked <= b_words_next[8] | (b_opposite_next < a_words_next);
+            b_meets <= (b_opposite_next == a_words_next);
+        end
+    end
 
     // Clash of the two arriving words on one bank. A writes and B waits one
     // cycle in the spill register. B's next word goes to the bank after the
@@ -100,11 +179,11 @@ module lane_load (
             end else if (a_store && a_bank == bank[1:0]) begin
                 bank_ce[bank] = 1'b1;
                 bank_addr[6*bank +: 6] = a_row;
-                bank_wd[256*bank +: 256] = a_data;
+                bank_wd[256*bank +: 256] = a_in_data;
             end else begin
                 bank_ce[bank] = b_store & ~b_spill & (b_bank == bank[1:0]);
                 bank_addr[6*bank +: 6] = b_row;
-                bank_wd[256*bank +: 256] = b_data;
+                bank_wd[256*bank +: 256] = b_in_data;
             end
         end
     end
@@ -129,7 +208,7 @@ module lane_load (
     always @(posedge spill_clk) begin
         spill_bank <= b_bank;
         spill_row <= b_row;
-        spill_data <= b_data;
+        spill_data <= b_in_data;
     end
 
     // List shape from the masks of the stored words
@@ -138,10 +217,10 @@ module lane_load (
     wire [2:0] b_top;
     wire [1:0] b_low;
 
-    assign a_top = a_mask[3] ? 3'd4 : a_mask[2] ? 3'd3 : a_mask[1] ? 3'd2 : 3'd1;
-    assign a_low = a_mask[0] ? 2'd0 : a_mask[1] ? 2'd1 : a_mask[2] ? 2'd2 : 2'd3;
-    assign b_top = b_mask[3] ? 3'd4 : b_mask[2] ? 3'd3 : b_mask[1] ? 3'd2 : 3'd1;
-    assign b_low = b_mask[0] ? 2'd0 : b_mask[1] ? 2'd1 : b_mask[2] ? 2'd2 : 2'd3;
+    assign a_top = a_in_mask[3] ? 3'd4 : a_in_mask[2] ? 3'd3 : a_in_mask[1] ? 3'd2 : 3'd1;
+    assign a_low = a_in_mask[0] ? 2'd0 : a_in_mask[1] ? 2'd1 : a_in_mask[2] ? 2'd2 : 2'd3;
+    assign b_top = b_in_mask[3] ? 3'd4 : b_in_mask[2] ? 3'd3 : b_in_mask[1] ? 3'd2 : 3'd1;
+    assign b_low = b_in_mask[0] ? 2'd0 : b_in_mask[1] ? 2'd1 : b_in_mask[2] ? 2'd2 : 2'd3;
 
     always @(posedge clk) begin
         if (!rst_n || start) begin
@@ -152,15 +231,15 @@ module lane_load (
             a_first <= 2'd0;
             b_first <= 2'd0;
         end else begin
+            a_words <= a_words_next;
+            b_words <= b_words_next;
             if (a_store) begin
-                a_words <= a_words + 9'd1;
                 a_end <= {a_words, 2'd0} + {8'd0, a_top};
                 if (a_words == 9'd0) begin
                     a_first <= a_low;
                 end
             end
             if (b_store) begin
-                b_words <= b_words + 9'd1;
                 b_end <= {b_words, 2'd0} + {8'd0, b_top};
                 if (b_words == 9'd0) begin
                     b_first <= b_low;
@@ -169,14 +248,19 @@ module lane_load (
         end
     end
 
-    // Tile state
-    wire a_last_next;
-    wire b_last_next;
+    // Tile state. The ready flops follow the last beats taken at the ports,
+    // and the tile is loaded once both last beats have left the input
+    // registers and any spilled word is written.
+    reg a_closed;
+    reg b_closed;
+
+    wire a_closed_next;
+    wire b_closed_next;
     wire done;
     wire active_next;
 
-    assign a_last_next = ~start & (a_last_seen | (a_valid & a_ready & a_last));
-    assign b_last_next = ~start & (b_last_seen | (b_valid & b_ready & b_last));
+    assign a_closed_next = ~start & (a_closed | (a_accept & a_last));
+    assign b_closed_next = ~start & (b_closed | (b_accept & b_last));
     assign done = active & a_last_seen & b_last_seen & ~spill_valid;
     assign active_next = start | (active & ~done);
 
@@ -184,6 +268,8 @@ module lane_load (
         if (!rst_n) begin
             active <= 1'b0;
             loaded <= 1'b0;
+            a_closed <= 1'b0;
+            b_closed <= 1'b0;
             a_last_seen <= 1'b0;
             b_last_seen <= 1'b0;
             a_frozen <= 1'b0;
@@ -194,10 +280,12 @@ module lane_load (
             b_ready <= 1'b0;
         end else begin
             active <= active_next;
-            a_last_seen <= a_last_next;
-            b_last_seen <= b_last_next;
-            a_ready <= active_next & ~a_last_next;
-            b_ready <= active_next & ~b_last_next;
+            a_closed <= a_closed_next;
+            b_closed <= b_closed_next;
+            a_last_seen <= ~start & (a_last_seen | (a_in_valid & a_in_last));
+            b_last_seen <= ~start & (b_last_seen | (b_in_valid & b_in_last));
+            a_ready <= active_next & ~a_closed_next;
+            b_ready <= active_next & ~b_closed_next;
             if (done) begin
                 loaded <= 1'b1;
             end else if (release_tile) begin

@@ -4,7 +4,8 @@
 // to find how far the merge path advances in each list. A tie on that diagonal
 // also takes its B partner, so a matching pair is never split between cycles.
 // The rest of the comparison triangle orders the taken entries, and two more
-// stages sum the matches and apply the operator.
+// stages sum the matches and apply the operator. The doc ID compares behind
+// the triangle are made a cycle early, on every pair a shift can bring up.
 module lane_merge #(
     parameter WIDTH = 2
 ) (
@@ -55,7 +56,8 @@ module lane_merge #(
     wire         a_pop;
     wire         a_word_valid;
     wire [255:0] a_word;
-    wire [1:0]   a_word_first;
+    wire [1:0]   a_first_stay;
+    wire [1:0]   a_first_move;
     wire [2:0]   a_word_entries;
     wire         a_exhausted;
     wire         a_issued_all;
@@ -68,7 +70,8 @@ module lane_merge #(
     wire         b_pop;
     wire         b_word_valid;
     wire [255:0] b_word;
-    wire [1:0]   b_word_first;
+    wire [1:0]   b_first_stay;
+    wire [1:0]   b_first_move;
     wire [2:0]   b_word_entries;
     wire         b_exhausted;
     wire         b_issued_all;
@@ -92,7 +95,8 @@ module lane_merge #(
         .pop          (a_pop),
         .head_valid   (a_word_valid),
         .head_data    (a_word),
-        .head_first   (a_word_first),
+        .head_first_stay (a_first_stay),
+        .head_first_move (a_first_move),
         .head_entries (a_word_entries),
         .exhausted    (a_exhausted),
         .issued_all   (a_issued_all)
@@ -117,7 +121,8 @@ module lane_merge #(
         .pop          (b_pop),
         .head_valid   (b_word_valid),
         .head_data    (b_word),
-        .head_first   (b_word_first),
+        .head_first_stay (b_first_stay),
+        .head_first_move (b_first_move),
         .head_entries (b_word_entries),
         .exhausted    (b_exhausted),
         .issued_all   (b_issued_all)
@@ -152,6 +157,8 @@ module lane_merge #(
     wire [WIDTH-1:0]    b_valid;
     wire                a_empty;
     wire                b_empty;
+    wire [64*WIDTH-1:0] a_ahead_id;
+    wire [64*WIDTH-1:0] b_ahead_id;
 
     lane_window #(
         .WIDTH (WIDTH)
@@ -161,12 +168,14 @@ module lane_merge #(
         .clear        (start),
         .word_valid   (a_word_valid),
         .word_data    (a_word),
-        .word_first   (a_word_first),
+        .first_stay   (a_first_stay),
+        .first_move   (a_first_move),
         .word_entries (a_word_entries),
         .take         (a_take),
         .word_pop     (a_pop),
         .head_entry   (a_entry),
         .head_valid   (a_valid),
+        .ahead_id     (a_ahead_id),
         .empty        (a_empty)
     );
 
@@ -178,12 +187,14 @@ module lane_merge #(
         .clear        (start),
         .word_valid   (b_word_valid),
         .word_data    (b_word),
-        .word_first   (b_word_first),
+        .first_stay   (b_first_stay),
+        .first_move   (b_first_move),
         .word_entries (b_word_entries),
         .take         (b_take),
         .word_pop     (b_pop),
         .head_entry   (b_entry),
         .head_valid   (b_valid),
+        .ahead_id     (b_ahead_id),
         .empty        (b_empty)
     );
 
@@ -208,27 +219,83 @@ module lane_merge #(
         end
     end
 
-    // Comparison triangle p + q < WIDTH, le[p][q] = A[p] <= B[q], where an
-    // empty place compares above every entry. Its anti-diagonal decides the takes.
-    wire [31:0] a_id [0:WIDTH-1];
-    wire [31:0] b_id [0:WIDTH-1];
-    wire        le [0:WIDTH-1][0:WIDTH-1];
-    wire        ge [0:WIDTH-1][0:WIDTH-1];
+    // Doc IDs are compared a cycle ahead to keep the 32-bit compares out of
+    // the loop. After a shift by s the window head is sources s to s+WIDTH-1,
+    // so we compare every source pair that some pair of shifts can bring into
+    // the triangle, and the registered shifts pick the right ones next cycle.
+    localparam AHEAD = 2 * WIDTH;
+    localparam PAIRS = (WIDTH + 1) * (WIDTH + 1);
+
+    wire [WIDTH:0]   a_shift;
+    wire [WIDTH:0]   b_shift;
+    reg  [PAIRS-1:0] shift_pair;
+
+    assign a_shift[0] = ~a_take[0];
+    assign a_shift[WIDTH] = a_take[WIDTH-1];
+    assign b_shift[0] = ~b_take[0];
+    assign b_shift[WIDTH] = b_take[WIDTH-1];
 
     generate
-        for (p = 0; p < WIDTH; p = p + 1) begin : g_id
-            assign a_id[p] = a_entry[64*p +: 32];
-            assign b_id[p] = b_entry[64*p +: 32];
+        for (p = 1; p < WIDTH; p = p + 1) begin : g_shift
+            assign a_shift[p] = a_take[p-1] & ~a_take[p];
+            assign b_shift[p] = b_take[p-1] & ~b_take[p];
         end
+    endgenerate
 
+    // Both shifts as one one-hot pair
+    integer u;
+    integer v;
+
+    always @(posedge clk) begin
+        for (u = 0; u <= WIDTH; u = u + 1) begin
+            for (v = 0; v <= WIDTH; v = v + 1) begin
+                shift_pair[(WIDTH+1)*u+v] <= a_shift[u] & b_shift[v];
+            end
+        end
+    end
+
+    generate
+        for (p = 0; p < AHEAD; p = p + 1) begin : g_ahead_a
+            for (q = 0; q < AHEAD; q = q + 1) begin : g_ahead_b
+                if (p + q < 3 * WIDTH) begin : g_compare
+                    reg below_q;
+                    reg same_q;
+
+                    always @(posedge clk) begin
+                        below_q <= (a_ahead_id[32*p +: 32] < b_ahead_id[32*q +: 32]);
+                        same_q <= (a_ahead_id[32*p +: 32] == b_ahead_id[32*q +: 32]);
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // Comparison triangle p + q < WIDTH, le[p][q] = A[p] <= B[q], where an
+    // empty place compares above every entry. Its anti-diagonal decides the takes.
+    wire le [0:WIDTH-1][0:WIDTH-1];
+    wire ge [0:WIDTH-1][0:WIDTH-1];
+
+    genvar m;
+    genvar n;
+
+    generate
         for (p = 0; p < WIDTH; p = p + 1) begin : g_row
             for (q = 0; q < WIDTH; q = q + 1) begin : g_column
                 if (p + q < WIDTH) begin : g_pair
-                    wire below;
-                    wire same;
+                    wire [PAIRS-1:0] below_terms;
+                    wire [PAIRS-1:0] same_terms;
+                    wire             below;
+                    wire             same;
 
-                    assign below = (a_id[p] < b_id[q]);
-                    assign same = (a_id[p] == b_id[q]);
+                    for (m = 0; m <= WIDTH; m = m + 1) begin : g_shift_a
+                        for (n = 0; n <= WIDTH; n = n + 1) begin : g_shift_b
+                            assign below_terms[(WIDTH+1)*m+n] = shift_pair[(WIDTH+1)*m+n] & g_ahead_a[m+p].g_ahead_b[n+q].g_compare.below_q;
+                            assign same_terms[(WIDTH+1)*m+n] = shift_pair[(WIDTH+1)*m+n] & g_ahead_a[m+p].g_ahead_b[n+q].g_compare.same_q;
+                        end
+                    end
+
+                    assign below = |below_terms;
+                    assign same = |same_terms;
                     assign le[p][q] = ~b_valid[q] | (a_valid[p] & (below | same));
                     assign ge[p][q] = ~a_valid[p] | (b_valid[q] & ~below);
                 end else begin : g_unused

@@ -20,7 +20,8 @@ module lane_prefetch #(
     input  wire          pop,
     output wire          head_valid,
     output wire [255:0]  head_data,
-    output wire [1:0]    head_first,
+    output wire [1:0]    head_first_stay,
+    output wire [1:0]    head_first_move,
     output wire [2:0]    head_entries,
     output wire          exhausted,
     output wire          issued_all
@@ -49,15 +50,23 @@ module lane_prefetch #(
 
     // Read issue. A word is reserved from its read until the window takes it,
     // so the list is exhausted once every word is issued and none is reserved.
-    reg [8:0] next_word;
-    reg [2:0] reserved_count;
-    reg [1:0] write_slot;
-    reg [1:0] read_slot;
+    // The read slot is one-hot because it selects the head word for the window.
+    reg [8:0]       next_word;
+    reg [2:0]       reserved_count;
+    reg [1:0]       write_slot;
+    reg [DEPTH-1:0] read_slot;
+    reg             issued_all_q;
+    reg             exhausted_q;
 
-    assign issued_all = (next_word == words);
-    assign exhausted = issued_all & (reserved_count == 3'd0);
+    wire [8:0] issue_word_last;
+    wire       final_word;
+
+    assign issue_word_last = words - 9'd1;
+    assign final_word = (next_word == issue_word_last);
+    assign issued_all = issued_all_q;
+    assign exhausted = exhausted_q;
     assign reserved = reserved_count;
-    assign request = ~issued_all & (reserved_count < SLOTS);
+    assign request = ~issued_all_q & (reserved_count < SLOTS);
 
     generate
         if (LIST_B != 0) begin : g_list_b
@@ -71,13 +80,13 @@ module lane_prefetch #(
 
     // The pop comes late from the merge loop, so it only selects between
     // precomputed values
-    wire [1:0] write_slot_next;
-    wire [1:0] read_slot_next;
-    wire [2:0] reserved_kept;
-    wire [2:0] reserved_popped;
+    wire [1:0]       write_slot_next;
+    wire [DEPTH-1:0] read_slot_next;
+    wire [2:0]       reserved_kept;
+    wire [2:0]       reserved_popped;
 
     assign write_slot_next = (write_slot == SLOTS[1:0] - 2'd1) ? 2'd0 : write_slot + 2'd1;
-    assign read_slot_next = (read_slot == SLOTS[1:0] - 2'd1) ? 2'd0 : read_slot + 2'd1;
+    assign read_slot_next = {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
     assign reserved_kept = reserved_count + {2'd0, grant};
     assign reserved_popped = reserved_kept - 3'd1;
 
@@ -86,7 +95,7 @@ module lane_prefetch #(
             next_word <= 9'd0;
             reserved_count <= 3'd0;
             write_slot <= 2'd0;
-            read_slot <= 2'd0;
+            read_slot <= {{(DEPTH-1){1'b0}}, 1'b1};
         end else begin
             if (grant) begin
                 next_word <= next_word + 9'd1;
@@ -94,6 +103,29 @@ module lane_prefetch #(
             end
             read_slot <= pop ? read_slot_next : read_slot;
             reserved_count <= pop ? reserved_popped : reserved_kept;
+        end
+    end
+
+    // List state flags for the merge loop, registered from the next state
+    // so that the loop's stall and the bank arbiter start from flops
+    wire issued_all_next;
+    wire empty_kept;
+    wire single_kept;
+
+    assign issued_all_next = issued_all_q | (grant & final_word);
+    assign empty_kept = (reserved_kept == 3'd0);
+    assign single_kept = (reserved_kept == 3'd1);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            issued_all_q <= 1'b1;
+            exhausted_q <= 1'b1;
+        end else if (start) begin
+            issued_all_q <= (list_end == 11'd0);
+            exhausted_q <= (list_end == 11'd0);
+        end else begin
+            issued_all_q <= issued_all_next;
+            exhausted_q <= issued_all_next & (pop ? single_kept : empty_kept);
         end
     end
 
@@ -131,14 +163,12 @@ module lane_prefetch #(
                    | ({256{tag2_bank == 2'd3}} & bank_data[1023:768]);
 
     // Word slots
-    wire [8:0] issue_word_last;
     wire [1:0] issue_first;
     wire [2:0] issue_top;
     wire [2:0] issue_entries;
 
-    assign issue_word_last = words - 9'd1;
     assign issue_first = (next_word == 9'd0) ? first : 2'd0;
-    assign issue_top = (next_word == issue_word_last) ? last_top : 3'd4;
+    assign issue_top = final_word ? last_top : 3'd4;
     assign issue_entries = issue_top - {1'b0, issue_first};
 
     wire [255:0]     slot_data [0:DEPTH-1];
@@ -161,8 +191,8 @@ module lane_prefetch #(
 
             assign issue_here = grant & (write_slot == INDEX);
             assign land_here = tag2_valid & (tag2_slot == INDEX);
-            assign slot_head[s] = (read_slot == INDEX);
-            assign slot_after_head[s] = (read_slot_next == INDEX);
+            assign slot_head[s] = read_slot[s];
+            assign slot_after_head[s] = read_slot_next[s];
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -199,7 +229,8 @@ module lane_prefetch #(
 
     // Head word. Its shape and valid flag are registered so that the window's
     // fill arithmetic starts from flops, and the late pop only picks between
-    // the current head slot and the next one.
+    // the current head slot and the next one. The window keeps the first entry
+    // of the head word itself, so both candidates for it go out.
     reg [255:0] head_data_mux;
     reg [1:0]   stay_first;
     reg [2:0]   stay_entries;
@@ -234,7 +265,6 @@ module lane_prefetch #(
     end
 
     reg       head_full;
-    reg [1:0] head_first_q;
     reg [2:0] head_entries_q;
 
     always @(posedge clk) begin
@@ -246,13 +276,13 @@ module lane_prefetch #(
     end
 
     always @(posedge clk) begin
-        head_first_q <= pop ? move_first : stay_first;
         head_entries_q <= pop ? move_entries : stay_entries;
     end
 
     assign head_valid = head_full;
     assign head_data = head_data_mux;
-    assign head_first = head_first_q;
+    assign head_first_stay = stay_first;
+    assign head_first_move = move_first;
     assign head_entries = head_entries_q;
 
 endmodule

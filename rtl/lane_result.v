@@ -213,13 +213,19 @@ module lane_result #(
     wire [1:0] occupancy;
     wire [1:0] after_pop;
     wire [2:0] committed;
+    wire       room_kept;
+    wire       room_popped;
     wire       final_beat;
     wire [3:0] final_mask;
 
+    // dr_ready comes from the port, so it only picks between the two room
+    // checks
     assign occupancy = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]} + {1'b0, queue_valid[2]};
     assign after_pop = occupancy - {1'b0, pop};
-    assign committed = {1'b0, after_pop} + {2'd0, tag1_valid} + {2'd0, tag2_valid};
-    assign drain_issue = (state == DRAIN) & (beat_issued != beat_total) & (committed <= 3'd2);
+    assign committed = {1'b0, occupancy} + {2'd0, tag1_valid} + {2'd0, tag2_valid};
+    assign room_kept = (committed <= 3'd2);
+    assign room_popped = (committed <= 3'd3);
+    assign drain_issue = (state == DRAIN) & (beat_issued != beat_total) & (pop ? room_popped : room_kept);
     assign drain_read = drain_issue & (result_count != 11'd0);
     assign final_beat = (beat_issued == beat_total - 9'd1);
 

@@ -4,7 +4,7 @@
 // merge took and appends the next prefetched word behind the remaining ones,
 // skipping the entries before the list start in its first word. Everything
 // except the final one-hot select is prepared from registers, because the
-// shift amount arrives late from the comparators.
+// shift amount arrives late from the merge loop.
 module lane_window #(
     parameter WIDTH = 2
 ) (
@@ -13,12 +13,14 @@ module lane_window #(
     input  wire                clear,
     input  wire                word_valid,
     input  wire [255:0]        word_data,
-    input  wire [1:0]          word_first,
+    input  wire [1:0]          first_stay,
+    input  wire [1:0]          first_move,
     input  wire [2:0]          word_entries,
     input  wire [WIDTH-1:0]    take,
     output wire                word_pop,
     output wire [64*WIDTH-1:0] head_entry,
     output wire [WIDTH-1:0]    head_valid,
+    output wire [64*WIDTH-1:0] ahead_id,
     output wire                empty
 );
 
@@ -33,6 +35,7 @@ module lane_window #(
     reg  [63:0]      entry [0:DEPTH-1];
     reg  [DEPTH-1:0] valid;
     reg  [3:0]       fill;
+    reg  [3:0]       rotation;
 
     // Shift amount as one-hot
     wire [WIDTH:0] shift;
@@ -68,11 +71,20 @@ module lane_window #(
     generate
         for (j = 0; j < SOURCES; j = j + 1) begin : g_source
             localparam integer PLACE = j % 4;
-            localparam [1:0] POSITION = PLACE[1:0];
 
-            wire [1:0] word_index;
+            // Word entry PLACE + rotation lands here
+            reg [63:0] word_entry;
 
-            assign word_index = POSITION + word_first - fill[1:0];
+            integer i;
+
+            always @(*) begin
+                word_entry = 64'd0;
+                for (i = 0; i < 4; i = i + 1) begin
+                    if (rotation[(i - PLACE + 4) % 4]) begin
+                        word_entry = word_entry | word_data[64*i +: 64];
+                    end
+                end
+            end
 
             // Position j is valid after an append when j - entries < fill
             wire [3:0] below;
@@ -88,10 +100,10 @@ module lane_window #(
             assign source_valid_append[j] = below[entries_select];
 
             if (j < DEPTH) begin : g_held
-                assign source[j] = valid[j] ? entry[j] : word_data[64*word_index +: 64];
+                assign source[j] = valid[j] ? entry[j] : word_entry;
                 assign source_valid_hold[j] = valid[j];
             end else begin : g_word
-                assign source[j] = word_data[64*word_index +: 64];
+                assign source[j] = word_entry;
                 assign source_valid_hold[j] = 1'b0;
             end
         end
@@ -129,6 +141,20 @@ module lane_window #(
 
     assign word_pop = |fit_edge;
 
+    // Word rotation for the next cycle, one-hot: the head word's first entry
+    // less the fill, both taken at each shift amount. The head advances
+    // exactly when the word fits, which is append_at at the shift taken.
+    wire [1:0] rotation_at [0:WIDTH];
+
+    generate
+        for (c = 0; c <= WIDTH; c = c + 1) begin : g_rotation
+            wire [1:0] first_at;
+
+            assign first_at = append_at[c] ? first_move : first_stay;
+            assign rotation_at[c] = (!rst_n || clear) ? first_at : first_at - fill_at[c][1:0];
+        end
+    endgenerate
+
     // Shifted window
     reg [63:0]      entry_next [0:DEPTH-1];
     reg [DEPTH-1:0] valid_next;
@@ -160,6 +186,19 @@ module lane_window #(
         end
     end
 
+    reg [3:0] rotation_next;
+
+    integer r;
+
+    always @(*) begin
+        rotation_next = 4'd0;
+        for (r = 0; r <= WIDTH; r = r + 1) begin
+            if (shift[r]) begin
+                rotation_next = rotation_next | (4'd1 << rotation_at[r]);
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n || clear) begin
             valid <= {DEPTH{1'b0}};
@@ -168,6 +207,10 @@ module lane_window #(
             valid <= valid_next;
             fill <= fill_next;
         end
+    end
+
+    always @(posedge clk) begin
+        rotation <= rotation_next;
     end
 
     generate
@@ -181,6 +224,14 @@ module lane_window #(
     generate
         for (k = 0; k < WIDTH; k = k + 1) begin : g_head
             assign head_entry[64*k +: 64] = entry[k];
+        end
+    endgenerate
+
+    // Doc IDs of the first 2 * WIDTH sources, from which the next window's
+    // head entries are picked by the shift
+    generate
+        for (k = 0; k < 2 * WIDTH; k = k + 1) begin : g_ahead
+            assign ahead_id[32*k +: 32] = source[k][31:0];
         end
     endgenerate
 

@@ -3,7 +3,8 @@
 // then acknowledged for one cycle, and reg_req is looked at again only after
 // that cycle. The acknowledge of a core register is masked while the core
 // domain is in reset, so a host that misses it still holds the request and
-// we simply run the access again once the core is back.
+// we simply run the access again once the core is back. The mask comes from
+// the core reset pin through its own synchronizer on reg_clk.
 module reg_port (
     input  wire        clk,
     input  wire        rst_n,
@@ -134,6 +135,13 @@ module reg_port (
         end
     end
 
+    // core_rst_n falls with the pin, and that asynchronous fall is the only
+    // path left from the core reset to this port. It can only remove an
+    // acknowledge. It stays low until the second reg_clk edge after the pin
+    // rises, which outlasts an acknowledge left over from before the reset,
+    // and it has risen before any fresh answer, which needs an acknowledge
+    // raised after the pin rose to pass the two-flop synchronizer and one
+    // more edge.
     assign reg_ack = ack & rst_n & (~core_answer | core_rst_n);
     assign reg_rdata = answer & {32{reg_ack}};
 

@@ -3,10 +3,12 @@
 // skip entries, found by bisection over the number of A entries below it.
 // A step reads A[mid] and B[t-1-mid] in one cycle and compares them in the
 // next, where a 2:1 select picks one of two next addresses prepared during
-// the read, so a boundary takes six steps and a last read, 14 cycles.
+// the read, so a boundary takes six steps and a last read, 14 cycles. The
+// smaller of the last pair is picked one cycle after its compare.
 module splitter (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        prepare,
     input  wire [5:0]  count_a,
     input  wire [5:0]  count_b,
@@ -226,15 +228,10 @@ module splitter (
         end
     end
 
-    // Compare and select
-    always @(posedge clk) begin
-        data_a <= read_data_a;
-        data_b <= read_data_b;
-    end
-
     // Halving drops the low bit of each sum
     wire unused_sum_bits = ^{triple[1:0], up_sum[0], dn_sum[0], up_sum_b[0], dn_sum_b[0]};
 
+    // Compare and select
     wire a_below = (data_a < data_b);
     wire take_up = ~converged & a_below;
     wire launch = launch_first | (searching & compare_phase & ~finish);
@@ -257,29 +254,78 @@ module splitter (
         end
     end
 
-    // Smaller of the last pair
-    wire        take_a = valid_a & (~valid_b | a_below);
-    wire [31:0] smaller = take_a ? data_a : data_b;
-    wire        settle = searching & compare_phase & last_step;
+    // Read data. The registers load only in the cycle after a read, so they
+    // still hold a boundary's last pair in the cycle after its compare, where
+    // the pick below uses them.
+    reg read_pending;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_pending <= 1'b0;
+        end else begin
+            read_pending <= launch;
+        end
+    end
+
+    wire data_clk;
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (read_pending),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        data_a <= read_data_a;
+        data_b <= read_data_b;
+    end
+
+    // Smaller of the last pair. Only the compare is registered at the
+    // settle, and the 32-bit pick follows a cycle later, to keep the compare
+    // and the wide select out of one cycle.
+    wire settle = searching & compare_phase & last_step;
+    wire take_a = valid_a & (~valid_b | a_below);
+
+    reg       settled;
+    reg       pick_a;
+    reg [1:0] settled_index;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            settled <= 1'b0;
+        end else begin
+            settled <= settle;
+        end
+    end
 
     always @(posedge clk) begin
         if (settle) begin
-            boundary[32*current +: 32] <= smaller;
+            pick_a <= take_a;
+            settled_index <= current;
         end
     end
+
+    always @(posedge clk) begin
+        if (settled) begin
+            boundary[32*settled_index +: 32] <= pick_a ? data_a : data_b;
+        end
+    end
+
+    wire settled_last = settled & (settled_index == 2'd2);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
             boundary_valid <= 3'b000;
         end else begin
-            if (settle) begin
-                boundary_valid[current] <= ~beyond[current];
+            if (settled) begin
+                boundary_valid[settled_index] <= ~beyond[settled_index];
             end
             if ((state == READY) & go & cancel) begin
                 boundary_valid <= 3'b000;
             end
-            if (finish | ((state == READY) & go & cancel)) begin
+            if (settled_last | ((state == READY) & go & cancel)) begin
                 result_valid <= 1'b1;
             end else if (result_taken) begin
                 result_valid <= 1'b0;

@@ -4,6 +4,7 @@
 module stream_in (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         port_rst_n,
     input  wire         scan_en,
     input  wire [255:0] s_tdata,
     input  wire [3:0]   s_tkeep,
@@ -29,7 +30,7 @@ module stream_in (
     reg         spare_valid;
     reg [261:0] spare;
 
-    assign s_tready = ready & rst_n;
+    assign s_tready = ready & port_rst_n;
     assign fire = s_tvalid & s_tready;
     assign fire_last = fire & s_tlast;
 
