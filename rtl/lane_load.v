@@ -4,7 +4,8 @@
 // which is cheaper than realigning the first partial beat. Word j of A goes to
 // bank j mod 4, row j/4, and word j of B to bank (j+2) mod 4, row 63 - j/4.
 // A word whose place the other list already holds is dropped, freezes its
-// list and flags the tile. Every load input is registered at the port first.
+// list and flags the tile. Every load input is registered at the port first,
+// and a B word that meets A's word on one bank waits there a cycle.
 module lane_load (
     input  wire          clk,
     input  wire          rst_n,
@@ -42,9 +43,9 @@ module lane_load (
     reg [8:0] a_words;
     reg [8:0] b_words;
 
-    // Input registers. Every beat taken at the port is held here for one
-    // cycle and always leaves the next, because the store below never stalls,
-    // so the stage needs no back-pressure of its own.
+    // Input registers. A beat taken at the port is stored from here in the
+    // next cycle, except a B word that meets A's word on one bank, which
+    // waits one more cycle. B's ready is dropped ahead for that cycle.
     reg         a_in_valid;
     reg [255:0] a_in_data;
     reg [3:0]   a_in_mask;
@@ -56,6 +57,7 @@ module lane_load (
 
     wire a_accept;
     wire b_accept;
+    wire b_wait;
     wire a_in_clk;
     wire b_in_clk;
 
@@ -68,7 +70,7 @@ module lane_load (
             b_in_valid <= 1'b0;
         end else begin
             a_in_valid <= a_accept;
-            b_in_valid <= b_accept;
+            b_in_valid <= b_accept | (b_in_valid & b_wait);
         end
     end
 
@@ -116,22 +118,25 @@ module lane_load (
     assign b_bank = {~b_words[1], b_words[0]};
     assign b_row = ~b_words[7:2];
 
-    // A place is claimed when its word arrives. Two words that claim the same
-    // place in one cycle keep A's. The place checks are registered from the
-    // next word counts, so the bank selects start from flops.
+    // A place is claimed when its word is stored. Two words that claim the
+    // same place in one cycle also share a bank, so B's waits and then finds
+    // its place taken. The place checks are registered from the next word
+    // counts, so the bank selects start from flops.
     reg a_blocked;
     reg b_blocked;
-    reg b_meets;
 
     wire a_drop;
     wire b_drop;
     wire a_store;
     wire b_store;
+    wire b_write;
 
     assign a_drop = a_frozen | a_blocked;
-    assign b_drop = b_frozen | b_blocked | (a_word & ~a_drop & b_meets);
+    assign b_drop = b_frozen | b_blocked;
     assign a_store = a_word & ~a_drop;
     assign b_store = b_word & ~b_drop;
+    assign b_wait = a_store & b_store & (a_bank == b_bank);
+    assign b_write = b_store & ~b_wait;
 
     wire [8:0] a_words_next;
     wire [8:0] b_words_next;
@@ -139,7 +144,7 @@ module lane_load (
     wire [8:0] b_opposite_next;
 
     assign a_words_next = start ? 9'd0 : a_words + {8'd0, a_store};
-    assign b_words_next = start ? 9'd0 : b_words + {8'd0, b_store};
+    assign b_words_next = start ? 9'd0 : b_words + {8'd0, b_write};
     assign a_opposite_next = {1'b0, ~a_words_next[7:2], ~a_words_next[1], a_words_next[0]};
     assign b_opposite_next = {1'b0, ~b_words_next[7:2], ~b_words_next[1], b_words_next[0]};
 
@@ -147,68 +152,28 @@ module lane_load (
         if (!rst_n) begin
             a_blocked <= 1'b0;
             b_blocked <= 1'b0;
-            b_meets <= 1'b0;
         end else begin
             a_blocked <= a_words_next[8] | (a_opposite_next < b_words_next);
             b_blocked <= b_words_next[8] | (b_opposite_next < a_words_next);
-            b_meets <= (b_opposite_next == a_words_next);
         end
     end
 
-    // Clash of the two arriving words on one bank. A writes and B waits one
-    // cycle in the spill register. B's next word goes to the bank after the
-    // spilled one, and so does A's, so the spill never meets a new word on its
-    // bank and the load never stalls on a clash.
-    reg         spill_valid;
-    reg [1:0]   spill_bank;
-    reg [5:0]   spill_row;
-    reg [255:0] spill_data;
-
-    wire b_spill;
-
-    assign b_spill = b_store & a_store & (a_bank == b_bank);
-
+    // Bank write requests. A waiting B word writes its bank in the next cycle,
+    // when A's next word goes to the bank after, so the two never clash here.
     integer bank;
 
     always @(*) begin
         for (bank = 0; bank < 4; bank = bank + 1) begin
-            if (spill_valid && spill_bank == bank[1:0]) begin
-                bank_ce[bank] = 1'b1;
-                bank_addr[6*bank +: 6] = spill_row;
-                bank_wd[256*bank +: 256] = spill_data;
-            end else if (a_store && a_bank == bank[1:0]) begin
+            if (a_store && a_bank == bank[1:0]) begin
                 bank_ce[bank] = 1'b1;
                 bank_addr[6*bank +: 6] = a_row;
                 bank_wd[256*bank +: 256] = a_in_data;
             end else begin
-                bank_ce[bank] = b_store & ~b_spill & (b_bank == bank[1:0]);
+                bank_ce[bank] = b_write & (b_bank == bank[1:0]);
                 bank_addr[6*bank +: 6] = b_row;
                 bank_wd[256*bank +: 256] = b_in_data;
             end
         end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            spill_valid <= 1'b0;
-        end else begin
-            spill_valid <= b_spill;
-        end
-    end
-
-    wire spill_clk;
-
-    clock_gate u_spill_gate (
-        .clk         (clk),
-        .enable      (b_spill),
-        .test_enable (scan_en),
-        .gated_clk   (spill_clk)
-    );
-
-    always @(posedge spill_clk) begin
-        spill_bank <= b_bank;
-        spill_row <= b_row;
-        spill_data <= b_in_data;
     end
 
     // List shape from the masks of the stored words
@@ -239,7 +204,7 @@ module lane_load (
                     a_first <= a_low;
                 end
             end
-            if (b_store) begin
+            if (b_write) begin
                 b_end <= {b_words, 2'd0} + {8'd0, b_top};
                 if (b_words == 9'd0) begin
                     b_first <= b_low;
@@ -250,18 +215,21 @@ module lane_load (
 
     // Tile state. The ready flops follow the last beats taken at the ports,
     // and the tile is loaded once both last beats have left the input
-    // registers and any spilled word is written.
+    // registers. A clash is foreseen from the beats taken now and the banks
+    // their words will use, so that no B beat arrives while one waits.
     reg a_closed;
     reg b_closed;
 
     wire a_closed_next;
     wire b_closed_next;
+    wire clash_next;
     wire done;
     wire active_next;
 
     assign a_closed_next = ~start & (a_closed | (a_accept & a_last));
     assign b_closed_next = ~start & (b_closed | (b_accept & b_last));
-    assign done = active & a_last_seen & b_last_seen & ~spill_valid;
+    assign clash_next = a_accept & (a_mask != 4'd0) & b_accept & (b_mask != 4'd0) & (a_words_next[1:0] == {~b_words_next[1], b_words_next[0]});
+    assign done = active & a_last_seen & b_last_seen;
     assign active_next = start | (active & ~done);
 
     always @(posedge clk) begin
@@ -283,9 +251,9 @@ module lane_load (
             a_closed <= a_closed_next;
             b_closed <= b_closed_next;
             a_last_seen <= ~start & (a_last_seen | (a_in_valid & a_in_last));
-            b_last_seen <= ~start & (b_last_seen | (b_in_valid & b_in_last));
+            b_last_seen <= ~start & (b_last_seen | (b_in_valid & b_in_last & ~b_wait));
             a_ready <= active_next & ~a_closed_next;
-            b_ready <= active_next & ~b_closed_next;
+            b_ready <= active_next & ~b_closed_next & ~clash_next;
             if (done) begin
                 loaded <= 1'b1;
             end else if (release_tile) begin
