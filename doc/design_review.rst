@@ -32,7 +32,8 @@ first review and SR rows from the second.
        1,064 cycles against 1,050.
      - serious
      - Both lists striped over all four banks (A word j in bank j mod 4, B in
-       bank (j + 2) mod 4), two-word write queues and prefetch, and a merge
+       bank (j + 2) mod 4), a one-cycle hold of list B on a bank clash,
+       two-word prefetch, and a merge
        start per lane. The largest lane is budgeted at 992/width + 20 cycles,
        about 640 cycles a tile.
      - ``lopsided`` run, its cycles printed beside the even case of the

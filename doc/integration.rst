@@ -49,7 +49,7 @@ Within each stream the signals run ``tdata``, ``tkeep``, ``tuser``, ``tlast``,
 ``tvalid``, ``tready``, and each bus is in ascending bit order. That is 292
 pins per stream and 878 on the edge. The register port (``reg_*``, 77 pins)
 and the test pins (``test_clk``, ``test_mode``, ``scan_en``, ``scan_in``,
-``scan_out``, ``test_frame``, 100 pins with 48 chains) are on the west edge.
+``scan_out``, ``test_frame``, 136 pins with 66 chains) are on the west edge.
 The north and east edges have no pins. The LEF gives the coordinates.
 
 Clocks and resets

@@ -109,8 +109,8 @@ port                   dir  width  clock       description
 ``test_clk``           in   1                  500 MHz test clock
 ``test_mode``          in   1      static      1 in scan shift and capture
 ``scan_en``            in   1      test_clk    1 for shift, 0 for capture
-``scan_in``            in   48     shift_clk*  scan chain inputs
-``scan_out``           out  48     shift_clk*  scan chain outputs
+``scan_in``            in   66     shift_clk*  scan chain inputs
+``scan_out``           out  66     shift_clk*  scan chain outputs
 ``test_frame``         out  1      test_clk    1 in slot 0 of each test frame
 =====================  ===  =====  ==========  ===================================
 
@@ -122,8 +122,8 @@ steady until the beat moves. On the inputs the block may raise or drop
 back-pressure and gaps are allowed on all three streams in any cycle.
 
 The scan bus width follows the scan chains, which are fixed after synthesis
-(see the plan). Bits 0 to 7 are the top's own chains (group 0), and bits
-8 + 10k to 17 + 10k are the chains of lane ``k`` (group ``k`` + 1).
+(see the plan). Bits 0 to 21 are the top's own chains (group 0), and bits
+22 + 11k to 32 + 11k are the chains of lane ``k`` (group ``k`` + 1).
 
 Register transfers
 ------------------
@@ -309,8 +309,8 @@ port               dir  width  description
 ``dr_ready``       in   1      beat accepted
 ``test_mode``      in   1      1 in scan test
 ``scan_en``        in   1      1 for shift
-``scan_in``        in   10     scan chain inputs
-``scan_out``       out  10     scan chain outputs
+``scan_in``        in   11     scan chain inputs
+``scan_out``       out  11     scan chain outputs
 =================  ===  =====  =============================================
 
 A tile in a lane starts with ``tile_start``, which the top raises only in a

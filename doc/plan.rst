@@ -137,9 +137,15 @@ entries a word, and both lists are striped over all four banks. Word j of
 list A goes to bank j mod 4 at row floor(j/4), filling from row 0 upwards.
 Word j of list B goes to bank (j + 2) mod 4 at row 63 − floor(j/4), filling
 from row 63 downwards. While the lists load in step, the two writes of a cycle
-fall in different banks. A two-word write queue per list absorbs the odd bank
-collision when one stream stalls, and a two-word prefetch per list does the
-same for the merge's reads.
+fall in different banks. Each list's input register holds its word for the
+odd cycle where both lists want one bank, which happens only after one
+stream has stalled: list A writes, and list B's ready drops for that one
+cycle. This replaces the architecture's two-word write queues and saved
+about 780 flops; in the randomly stalled tests it added about 0.5% to the
+load time. A two-word prefetch per list does the same for the merge's reads.
+Beats are stored as received, one word per beat that holds an entry, with the
+position of the list's first entry kept beside it, since the merge window
+handles that offset at no cost.
 
 A lane holds at most 992 postings, which need 248 words, plus at most one
 partly filled word per list. That is under 256, and the lists of a consistent
@@ -400,11 +406,12 @@ gated registers shift like the others.
 
 A chain stays inside one group and holds at most 500 flops. All chains are
 balanced within 5%, meaning the shortest is at least 95% of the longest. The
-planned split is 8 chains in the top and 10 in each lane, 48 in all, which
-allows up to 4,000 flops in the top and 5,000 in a lane. The flow sets the
-final count per group from the flop counts after the first synthesis, such
-that the chains balance without crossing a group. If a count changes, the scan
-port widths of the interface change with it. A chain of 500 flops takes 500
+first plan of 8 chains in the top and 10 in each lane did not survive the
+first synthesis, which gave the top 10,044 scannable flops and each lane
+4,989. The design now has 22 chains in the top (456 or 457 flops) and 11 in
+each lane (453 or 454), 66 in all, so the shortest chain is 99% of the
+longest and every chain keeps some 45 flops of room under the limit. If a
+count changes, the scan port widths of the interface change with it. A chain of 500 flops takes 500
 frames, 5 us, to load.
 
 No chain crosses a group, and no lockup latch is needed. If a crossing is ever
@@ -496,7 +503,7 @@ edge         pins   contents
 ===========  =====  ==========================================================
 south        878    ``s_axis_a_*``, ``m_axis_*``, ``s_axis_b_*`` (292 each),
                     ``core_clk`` and ``core_rst_n``, in the memory hub's order
-west         177    register port (77) and test (100, with 48 scan chains)
+west         213    register port (77) and test (136, with 66 scan chains)
 north, east  0
 ===========  =====  ==========================================================
 

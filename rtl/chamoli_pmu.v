@@ -34,8 +34,8 @@ module chamoli_pmu (
     input  wire         test_clk,
     input  wire         test_mode,
     input  wire         scan_en,
-    input  wire [47:0]  scan_in,
-    output wire [47:0]  scan_out,
+    input  wire [65:0]  scan_in,
+    output wire [65:0]  scan_out,
     output wire         test_frame
 );
 
@@ -377,9 +377,9 @@ module chamoli_pmu (
     );
 
     // Merge lanes, with the top's own chains on scan bits 0 to 7
-    assign scan_out[7:0] = 8'd0;
+    assign scan_out[21:0] = 22'd0;
 
-    wire unused_scan_bits = ^scan_in[7:0];
+    wire unused_scan_bits = ^scan_in[21:0];
 
     merge_lane u_lane0 (
         .clk           (clk_lane[0]),
@@ -405,8 +405,8 @@ module chamoli_pmu (
         .dr_ready      (dr_ready[0]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[17:8]),
-        .scan_out      (scan_out[17:8])
+        .scan_in       (scan_in[32:22]),
+        .scan_out      (scan_out[32:22])
     );
 
     merge_lane u_lane1 (
@@ -433,8 +433,8 @@ module chamoli_pmu (
         .dr_ready      (dr_ready[1]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[27:18]),
-        .scan_out      (scan_out[27:18])
+        .scan_in       (scan_in[43:33]),
+        .scan_out      (scan_out[43:33])
     );
 
     merge_lane u_lane2 (
@@ -461,8 +461,8 @@ module chamoli_pmu (
         .dr_ready      (dr_ready[2]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[37:28]),
-        .scan_out      (scan_out[37:28])
+        .scan_in       (scan_in[54:44]),
+        .scan_out      (scan_out[54:44])
     );
 
     merge_lane u_lane3 (
@@ -489,8 +489,8 @@ module chamoli_pmu (
         .dr_ready      (dr_ready[3]),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[47:38]),
-        .scan_out      (scan_out[47:38])
+        .scan_in       (scan_in[65:55]),
+        .scan_out      (scan_out[65:55])
     );
 
     // Results

@@ -31,15 +31,15 @@ module merge_lane #(
     input  wire         test_mode,
     input  wire         scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [9:0]   scan_in,
+    input  wire [10:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [9:0]   scan_out
+    output wire [10:0]  scan_out
 );
 
     genvar b;
 
     // Chains are stitched by the flow
-    assign scan_out = 10'd0;
+    assign scan_out = 11'd0;
 
     // Reset is registered once here
     reg reset_n;

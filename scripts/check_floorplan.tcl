@@ -6,8 +6,8 @@ source [file join $flow_dir lib scan.tcl]
 
 # Targets of the block specification and the interface
 set targets [dict create \
-    merge_lane  {utilization 0.52 tolerance 0.02 signal_layer M6 supply_layer M6 chains 10} \
-    chamoli_pmu {signal_layer M7 supply_layer M9 chains 8}]
+    merge_lane  {utilization 0.52 tolerance 0.02 signal_layer M6 supply_layer M6 chains 11} \
+    chamoli_pmu {signal_layer M7 supply_layer M9 chains 22}]
 set target [dict get $targets $level]
 set chain_limit 500
 set chain_balance 0.05

@@ -297,8 +297,8 @@ module chamoli_pmu_tb;
     logic reg_rst_n = 1'b1;
     logic test_mode = 1'b0;
     logic scan_en = 1'b0;
-    logic [47:0] scan_in = '0;
-    wire [47:0] scan_out;
+    logic [65:0] scan_in = '0;
+    wire [65:0] scan_out;
     wire test_frame;
 
     // Streams, index 0 is list A and 1 is list B

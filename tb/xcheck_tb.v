@@ -22,7 +22,7 @@ module xcheck_tb;
     wire m_axis_tvalid;
     wire reg_ack;
     wire [31:0] reg_rdata;
-    wire [47:0] scan_out;
+    wire [65:0] scan_out;
     wire test_frame;
 
     always #0.5 core_clk = ~core_clk;
@@ -61,7 +61,7 @@ module xcheck_tb;
         .test_clk        (test_clk),
         .test_mode       (1'b0),
         .scan_en         (1'b0),
-        .scan_in         (48'd0),
+        .scan_in         (66'd0),
         .scan_out        (scan_out),
         .test_frame      (test_frame)
     );

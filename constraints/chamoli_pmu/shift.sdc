@@ -84,8 +84,8 @@ source /opt/signoff/sdc.tcl
 # Scan chains
 # The tester changes a chain's scan_in once its group's pulse has ended and
 # strobes scan_out before the group's next pulse. Each side gets 4 ns of the
-# 10 ns frame. Bits 0 to 7 are group 0 and each lane has ten.
-foreach {group first last} {0 0 7 1 8 17 2 18 27 3 28 37 4 38 47} {
+# 10 ns frame. Bits 0 to 21 are group 0 and each lane has eleven.
+foreach {group first last} {0 0 21 1 22 32 2 33 43 3 44 54 4 55 65} {
     set chain_inputs {}
     set chain_outputs {}
     for {set bit $first} {$bit <= $last} {incr bit} {

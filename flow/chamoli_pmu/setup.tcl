@@ -45,7 +45,7 @@ set top_supply_layer M9
 set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_chains 8
+set scan_chains 22
 set scan_max_length 500
 set scan_exclude {u_core_reset.* u_reg_reset.* u_test_clkgen.*}
 set scan_exclude_sync {u_reg_cdc.u_*_sync.stage1_reg}

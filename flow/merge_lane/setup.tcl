@@ -33,7 +33,7 @@ set top_supply_layer M6
 set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_chains 10
+set scan_chains 11
 set scan_max_length 500
 set scan_exclude {}
 set scan_exclude_sync {}
