@@ -198,3 +198,18 @@ clean-lane:
 
 clean-top:
 	rm -rf $(BUILD)/chamoli_pmu/stamps $(BUILD)/chamoli_pmu/*.odb $(BUILD)/chamoli_pmu/1_synth.v
+
+# Layout pictures of both placed levels, committed under runs/
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_128x64.lef
+
+.PHONY: pictures
+pictures: $(lane_place) $(top_place) $(lane_views)
+	@mkdir -p $(BUILD)/pictures
+	DB=$(BUILD)/merge_lane/3_place.odb DEF=$(BUILD)/pictures/merge_lane.def $(OPENROAD) scripts/write_def.tcl > $(BUILD)/pictures/merge_lane.log 2>&1
+	DB=$(BUILD)/chamoli_pmu/3_place.odb DEF=$(BUILD)/pictures/chamoli_pmu.def $(OPENROAD) scripts/write_def.tcl > $(BUILD)/pictures/chamoli_pmu.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd def_path=$(BUILD)/pictures/merge_lane.def -rd png_path=runs/merge_lane_place.png \
+	    -rd lefs="$(PICTURE_LEFS)" -rd width=320 -rd height=500
+	klayout -zz -r scripts/layout_picture.py -rd def_path=$(BUILD)/pictures/chamoli_pmu.def -rd png_path=runs/chamoli_pmu_place.png \
+	    -rd lefs="$(PICTURE_LEFS) $(abspath $(BUILD)/merge_lane/views/merge_lane.lef)" -rd width=800 -rd height=410

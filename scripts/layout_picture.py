@@ -17,6 +17,9 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.load_layout(def_path, options, os.path.join(platform, "KLayout", "asap7.lyt"), True)
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
-view.max_hier()
+# Macros and lanes as framed boxes over the placed rows
+view.set_config("cell-box-visible", "true")
+view.set_config("cell-box-color", "#303030")
+view.max_hier_levels = 1
 view.zoom_fit()
 view.save_image(png_path, int(width), int(height))

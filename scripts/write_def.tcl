@@ -1,0 +1,3 @@
+# DEF of a stage database, for the layout pictures: DB=... DEF=...
+read_db $::env(DB)
+write_def $::env(DEF)
