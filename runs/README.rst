@@ -16,4 +16,7 @@ place_first        merge_lane   placement   -132.4    -17.2     \-    \-        
 place_first        chamoli_pmu  placement   -1,408.5  -50.6     \-    \-        \-   5,829
 clock_first        merge_lane   clock tree  +0.8      0         \-    \-        \-   3,692
 ci_checks          merge_lane   placement   -132.4    -17.2     \-    \-        \-   3,514
+place_second       merge_lane   placement   -12.7     -0.02     \-    \-        \-   3,550
+place_second       chamoli_pmu  placement   -49.0     -0.76     \-    \-        \-   5,829
+bench_first        chamoli_pmu  RTL bench   \-        \-        \-    \-        \-   \-
 =================  ===========  ==========  ========  ========  ====  ========  ===  ==========

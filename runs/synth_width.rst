@@ -22,16 +22,24 @@ Cells exclude the six SRAM macros and include ties and port buffers. The
 flops are all DFFHQNx1, and each becomes an SDFHx1 scan flop after the
 floorplan. At width 2 the lane also holds 8 clock gates (ICGx1).
 
-Widths 2 and 3 lie almost exactly either side of 24,000, width 3 by 18
-cells the nearer. The RTL keeps width 2 as its default for now. The counts
-moved by several hundred cells between RTL revisions during this work, so
-the choice should be made on the frozen RTL, with the trial run again.
+The very first synthesis of the lane, on the first complete RTL, gave 22,447
+cells at width 2, 26,510 at width 3 and 30,690 at width 4, so width 2 was the
+nearest (1,553 under against 2,510 over). The plan sets MERGE_WIDTH once, at
+the first synthesis, and width 2 stays the RTL's default. The counts in the
+table above are from a later revision of the same RTL.
+
+After the timing fixes recorded in ``place_second`` the trial gives 20,976
+cells (4,989 flops) at width 2, 26,494 (5,817) at width 3 and 34,114 (6,661)
+at width 4. Width 3 is now the nearer by 530 cells. We keep width 2, as the
+plan fixes the width at the first synthesis and does not move it with later
+counts. The two widths now sit about a tenth either side of the estimate.
 
 What it means for scan
 ----------------------
 
-At width 2 the lane has 4,679 scan flops, which the 10 planned chains take at
-467 or 468 flops, inside the specification's 500. Width 3 would give 5,462
+At width 2 the lane had 4,679 scan flops here (4,989 after the timing fixes),
+which 10 chains would take at 467 or 468 flops, inside the specification's
+500. Width 3 would give 5,462
 flops and chains of 547, so it needs 11 chains. The top level has 10,030
 scannable flops of its own against 8 planned chains (1,253 or 1,254 a chain).
 The smallest counts that keep every chain at 500 or less and all chains
@@ -47,3 +55,6 @@ top          10,030      21      477 to 478
 The shortest chain is then 98% of the longest. The top's scan ports and the
 interface's chain numbering have to follow its new count before the top can
 meet the chain limit.
+
+The design now uses 22 chains in the top and 11 in each lane (``place_second``),
+which keeps every chain some 45 flops under the limit after the timing fixes.
