@@ -372,6 +372,15 @@ synchronizer is bypassed and the reset pin drives the domain's reset
 directly, which lets the tester control it like any other input. Either
 domain can be reset alone.
 
+The core domain has three synchronizers on the one pin. ``u_core_reset``
+feeds only the gates that force the stream handshakes low, so that path
+stays ahead of the reset tree. ``u_core_logic_reset`` is cleared by it and
+drives the logic's tree, releasing two edges later. ``u_core_reset_reg_clk``
+runs on ``reg_clk`` and masks ``reg_ack`` for core registers while the core
+domain is in reset. The lanes' ``rst_n`` flops form a chain from the tree, so
+lane k leaves reset k cycles after lane 0; no tile can reach a lane before
+then, because the tile queue is empty after a core reset.
+
 The interface gives the minimum low time of each reset. One clock edge would
 reset the logic of either domain. What sets the length is the handshake in
 ``reg_cdc``, which must be idle on both sides when the reset ends.
