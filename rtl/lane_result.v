@@ -127,14 +127,24 @@ module lane_result #(
         if (words != 2'd0) begin
             bank_ce[word_count[0]] = 1'b1;
             bank_we[word_count[0]] = 1'b1;
-            bank_addr[8*word_count[0] +: 8] = word_count[8:1];
-            bank_wd[128*word_count[0] +: 128] = {stream[1], stream[0]};
+            if (word_count[0]) begin
+                bank_addr[15:8] = word_count[8:1];
+                bank_wd[255:128] = {stream[1], stream[0]};
+            end else begin
+                bank_addr[7:0] = word_count[8:1];
+                bank_wd[127:0] = {stream[1], stream[0]};
+            end
         end
         if (words == 2'd2) begin
             bank_ce[second_word[0]] = 1'b1;
             bank_we[second_word[0]] = 1'b1;
-            bank_addr[8*second_word[0] +: 8] = second_word[8:1];
-            bank_wd[128*second_word[0] +: 128] = {stream[3], stream[2]};
+            if (second_word[0]) begin
+                bank_addr[15:8] = second_word[8:1];
+                bank_wd[255:128] = {stream[3], stream[2]};
+            end else begin
+                bank_addr[7:0] = second_word[8:1];
+                bank_wd[127:0] = {stream[3], stream[2]};
+            end
         end
         if (drain_read) begin
             bank_ce = 2'b11;

@@ -308,7 +308,11 @@ module splitter (
 
     always @(posedge clk) begin
         if (settled) begin
-            boundary[32*settled_index +: 32] <= pick_a ? data_a : data_b;
+            case (settled_index)
+                2'd0: boundary[31:0] <= pick_a ? data_a : data_b;
+                2'd1: boundary[63:32] <= pick_a ? data_a : data_b;
+                2'd2: boundary[95:64] <= pick_a ? data_a : data_b;
+            endcase
         end
     end
 
