@@ -19,4 +19,5 @@ ci_checks          merge_lane   placement   -132.4    -17.2     \-    \-        
 place_second       merge_lane   placement   -12.7     -0.02     \-    \-        \-   3,550
 place_second       chamoli_pmu  placement   -49.0     -0.76     \-    \-        \-   5,829
 bench_first        chamoli_pmu  RTL bench   \-        \-        \-    \-        \-   \-
+mutants_first      both         RTL bench   \-        \-        \-    \-        \-   \-
 =================  ===========  ==========  ========  ========  ====  ========  ===  ==========

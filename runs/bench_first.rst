@@ -34,8 +34,8 @@ with no mutant switched on. That run fails, at the top and at the lane level::
     pass on the RTL as Yosys reads it: BENCH FAIL (31 errors), after: ERROR at
     1424.500 ns: tile 0: m_axis_tuser set on a good tile
 
-So no mutant has been judged yet. The item stands in ``signoff/pending``
-until the difference between the RTL and its Yosys reading is found.
+So no mutant was judged in this run. ``mutants_first`` records the cause and
+the fix.
 
 Own checks seen failing
 -----------------------
@@ -46,4 +46,5 @@ reset) passes on the RTL and fails when neither reset is ever asserted
 
     XCHECK FAIL 139 cycles with an unknown control output
 
-The whole CI (``.ci/run`` on a fresh clone) took 7 minutes 12 seconds.
+The whole CI (``.ci/run`` on a fresh clone, with the mutant item then pending)
+took 7 minutes 12 seconds.
