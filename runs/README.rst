@@ -20,4 +20,6 @@ place_second       merge_lane   placement   -12.7     -0.02     \-    \-        
 place_second       chamoli_pmu  placement   -49.0     -0.76     \-    \-        \-   5,829
 bench_first        chamoli_pmu  RTL bench   \-        \-        \-    \-        \-   \-
 mutants_first      both         RTL bench   \-        \-        \-    \-        \-   \-
+place_third        merge_lane   placement   -19.8     -0.11     \-    \-        \-   3,562
+place_third        chamoli_pmu  placement   -28.4     -0.17     \-    \-        \-   5,826
 =================  ===========  ==========  ========  ========  ====  ========  ===  ==========
