@@ -280,6 +280,9 @@ Group 0 is the top's own registers, and group ``k`` + 1 is lane ``k``.
 Scan input of a chain changes after its group's pulse and is sampled at the
 next one, and its scan output is read before its group's next pulse. In test
 mode both reset synchronizers are bypassed, and the reset pins act directly.
+``core_clk`` and ``reg_clk`` are not used while ``test_mode`` is 1. In capture
+(``scan_en`` = 0) every group pulses once a frame in slot 0, so the whole
+block runs one cycle a frame on those pulses and works as in mission mode.
 
 Partition ports
 ---------------
@@ -323,4 +326,8 @@ returns exactly one result packet per tile on ``dr_*``, ending with
 ``dr_last``. A tile without results gives one beat with ``dr_mask`` = 0 and
 ``dr_last`` = 1. ``lane_overflow`` is 1 in the cycle where the ``dr_last``
 beat is offered if that tile lost a write, and 0 otherwise. ``lane_idle`` is
-0 during reset.
+0 during reset. A lane stores both lists of a tile in 256 words of four entries, list A
+from the bottom and list B from the top, one word per beat that holds an
+entry. A word that would reach the other list's words is dropped and the
+tile is flagged. The top gives an entry to lane j where j is the number of
+boundaries at or below its doc ID (see the plan for the boundaries).

@@ -287,6 +287,10 @@ module chamoli_pmu_tb;
     real reg_phase = 1.0;
     real test_phase = 0.0;
     bit test_clk_running = 1'b0;
+
+    // In capture the run drives core_clk and reg_clk itself, as copies of the
+    // slot-0 group pulse, so the drivers and monitors follow the design's clock.
+    bit capture_clocks = 1'b0;
     real watchdog_ns = 100000.0;
 
     // Clocks, resets and test inputs
@@ -592,7 +596,7 @@ module chamoli_pmu_tb;
                 fail($sformatf("input tready %b with no descriptor queued, both must be 0", in_tready));
         end
 
-        if (!core_rst_n || test_mode || !monitors_on) begin
+        if (!core_rst_n || (test_mode && !capture_clocks) || !monitors_on) begin
             drop_partial_packet();
         end else begin
             if (held_valid) begin
@@ -731,7 +735,7 @@ module chamoli_pmu_tb;
             // two cycles after the request is sampled.
             cycles = int'((transfer_end_ns - transfer_start_ns) / reg_period);
             domain = address_domain(host_address);
-            if (host_completed && core_mark == core_reset_serial && core_rst_n && !host_start_now) begin
+            if (host_completed && core_mark == core_reset_serial && core_rst_n && !host_start_now && !test_mode) begin
                 if (cycles > reg_latency_max[domain])
                     reg_latency_max[domain] = cycles;
                 if (cycles < reg_latency_min[domain])
@@ -1006,10 +1010,18 @@ module chamoli_pmu_tb;
         reg_phase = 0.3 + 4.4 * ((real'(seed) * 0.6180339887) - $floor(real'(seed) * 0.6180339887));
 
         fork
-            forever #(core_period / 2.0) core_clk = ~core_clk;
+            forever begin
+                #(core_period / 2.0);
+                if (!capture_clocks)
+                    core_clk = ~core_clk;
+            end
             begin
                 #(reg_phase);
-                forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+                forever begin
+                    #(reg_period / 2.0);
+                    if (!capture_clocks)
+                        reg_clk = ~reg_clk;
+                end
             end
             begin
                 #(watchdog_ns);

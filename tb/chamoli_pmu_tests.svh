@@ -126,6 +126,7 @@ task automatic run_lopsided();
             fail($sformatf("tile %0d: drain paused %0d times inside the packet with m_axis_tready high, at most 3 lane changes allowed",
                            wide[i].serial, wide[i].out_gap_runs));
     end
+
     check_idle_registers(32'h0, "after the lopsided tiles");
 endtask
 
@@ -425,6 +426,7 @@ endtask
 task automatic overflow_case();
     tile_c bad = new(OP_OR, MAX_LEN, MAX_LEN);
     tile_c good;
+    tile_c lane_two;
     bad.fill_lists(480, 64);
     bad.finish();
     for (int s = 0; s < 2; s++)
@@ -444,6 +446,28 @@ task automatic overflow_case();
     wait_results();
     reg_write(ADDR_STATUS, ST_OVERFLOW);
     check_idle_registers(32'h0, "after the overflow");
+
+    // Lane 2 overflow where A runs into B's rows at A word 200
+    // The skip tables put 21 of 33 entries below every posting and the rest
+    // above, so boundaries 1 and 2 fall below the lists and boundary 3 above,
+    // and lane 2 receives 204 words of A and 56 of B, 260 words in a 256-word
+    // store. A meets B's lowest row in a row where bit 1 is set.
+    lane_two = new(OP_OR, 816, 224);
+    lane_two.fill_lists(100, 64);
+    lane_two.finish();
+    if (lane_two.list[0][0][31:0] < 64 || lane_two.list[1][0][31:0] < 64 ||
+        lane_two.list[0][815][31:0] > 32'hFFFF_FEFF || lane_two.list[1][223][31:0] > 32'hFFFF_FEFF)
+        fail("lane 2 overflow tile: doc IDs overlap the skip values");
+    for (int s = 0; s < 2; s++)
+        for (int e = 0; e < (s == 0 ? 26 : 7); e++)
+            lane_two.beats[s][e / 4].data[64 * (e % 4) +: 32] =
+                s == 1 ? 32'(2 * e + 1) : e < 14 ? 32'(2 * e + 2) : 32'hFFFF_FF00 + 32'(e);
+    lane_two.flagged = 1'b1;
+    push_tile(lane_two);
+    send_tile(lane_two);
+    wait_results();
+    reg_expect(ADDR_STATUS, ST_OVERFLOW, "lane 2 overflow", ST_STICKY | ST_HALTED);
+    reg_write(ADDR_STATUS, ST_OVERFLOW);
 endtask
 
 task automatic run_framing();
@@ -776,6 +800,27 @@ task automatic reset_core_mid_traffic();
         fail($sformatf("%0d packets after the core reset, expected only the held tile's", packets_seen));
 endtask
 
+// Core resets at several points of a full tile, each followed by a good tile
+task automatic reset_core_in_tile();
+    tile_c tiles [$];
+    for (int point = 0; point < 5; point++) begin
+        tiles.delete();
+        tiles.push_back(random_tile(OP_OR, MAX_LEN, MAX_LEN, 30));
+        run_tiles(tiles);
+        core_cycles(700 + 200 * point);
+        inside_core_cycle();
+        core_reset_fall();
+        #(CORE_RESET_CYCLES * core_period);
+        core_reset_rise();
+        core_cycles(4);
+        tiles.delete();
+        tiles.push_back(random_tile(data_range(0, 2), data_range(100, MAX_LEN), data_range(100, MAX_LEN), 40));
+        run_tiles(tiles);
+        wait_results();
+        check_idle_registers(32'h0, $sformatf("after a core reset %0d cycles into a tile", 700 + 200 * point));
+    end
+endtask
+
 // Core reset while idle, and a core-register read in the first cycle after it
 task automatic reset_core_access_after();
     logic [31:0] value;
@@ -1053,6 +1098,7 @@ endtask
 task automatic run_reset();
     tile_c tiles [$];
     reset_core_mid_traffic();
+    reset_core_in_tile();
     reset_core_access_after();
     reset_reg_mid_traffic();
     sweep_core_reset(1'b1);
@@ -1081,8 +1127,18 @@ task automatic run_testmode();
     test_clk_running = 1'b1;
     fork
         begin
+            int slot = 0;
             #(test_phase - $realtime);
-            forever #(test_period / 2.0) test_clk = ~test_clk;
+            forever begin
+                #(test_period / 2.0);
+                test_clk = ~test_clk;
+                if (test_clk)
+                    slot = test_mode ? (slot + 1) % 5 : 0;
+                if (capture_clocks) begin
+                    core_clk = test_clk && slot == 0;
+                    reg_clk = test_clk && slot == 0;
+                end
+            end
         end
     join_none
     for (int i = 0; i < 2; i++)
@@ -1138,6 +1194,50 @@ task automatic run_testmode();
         repeat (12)
             @(posedge test_clk);
     end
+
+    // Tiles in capture through every lane, one cycle per frame
+    repeat (3)
+        @(posedge test_clk);
+    #(test_period * 0.3);
+    clear_of_edges();
+    scan_en = 1'b0;
+    scan_in = '0;
+    test_mode = 1'b1;
+    repeat (12)
+        @(posedge test_clk);
+    #(test_period * 0.3);
+    capture_clocks = 1'b1;
+    core_clk = 1'b0;
+    reg_clk = 1'b0;
+    core_cycles(2);
+    #(test_period * 1.5);
+    core_reset_fall();
+    reg_reset_fall();
+    core_cycles(3);
+    #(test_period * 1.5);
+    core_reset_rise();
+    reg_reset_rise();
+    core_cycles(3);
+    monitors_on = 1'b1;
+    check_idle_registers(32'h0, "in capture after both resets");
+    tiles.delete();
+    for (int i = 0; i < 3; i++)
+        tiles.push_back(random_tile(i, data_range(96, 256), data_range(96, 256), 50));
+    ready_pct = 80;
+    run_tiles(tiles);
+    wait_results(40000.0);
+    ready_pct = 100;
+    check_idle_registers(32'h0, "in capture after three tiles");
+    $display("capture: %0d result packets on test_clk", packets_seen);
+    @(negedge test_clk);
+    #(test_period * 0.25);
+    capture_clocks = 1'b0;
+    core_clk = 1'b0;
+    reg_clk = 1'b0;
+    clear_of_edges();
+    test_mode = 1'b0;
+    repeat (4)
+        @(posedge core_clk);
 
     // Both resets, then mission traffic again
     inside_core_cycle();
