@@ -52,3 +52,35 @@ sees them::
     survivor 109 (lane, control): rtl/lane_load.v:236: u_merge.u_prefetch_a.rst_n stuck at 1
 
 CI on a fresh clone, with this RTL, took 11 minutes 36 seconds and passed.
+
+Better tests for the survivors
+------------------------------
+
+Two bench additions answer two survivors, from the mutant report of the run
+that followed::
+
+    10,all,caught,test=framing,"rtl/lane_load.v:148: u_lane2.u_load.a_words_next[3] stuck at 0 ..."
+    25,all,caught,test=testmode,rtl/clock_mux.v:13: u_test_clkgen.u_clk_mux_lane3.clk_test stuck at 1 ...
+
+* ``framing`` now ends with a deliberately overflowing OR tile (816 A and
+  224 B postings, skip tables that send every posting to lane 2), sized so
+  that list A first meets list B's words at A word 200, where bit 3 of the
+  count is set. The packet must carry ``m_axis_tuser`` and
+  ``STATUS.OVERFLOW``.
+* ``testmode`` now runs three tiles in capture mode (``test_mode`` = 1,
+  ``scan_en`` = 0), where every group pulses once a frame in slot 0, so a dead
+  lane clock stops its packets.
+
+The top now catches 28 of 30 (93.3%) and 20 of 20 in control logic; the lane
+30 of 30 and 19 of 20. Still surviving:
+
+* survivor 0, the splitter's ``up_valid_b``: the mutated compare does differ
+  in the random, short and workload runs, but at every final pick seen the
+  search had already converged, so the flag was never selected. Stacked and
+  interleaved skip tables did not reach it either. Not proved unreachable.
+* survivor 13, ``u_lane3.u_result0.ce_q`` stuck at 1: the bank's write enable
+  is only raised with its chip enable, so the extra accesses are reads whose
+  data nothing uses. Only power would show it.
+* lane survivor 109, ``u_merge.u_prefetch_a.rst_n`` stuck at 1: a new
+  ``reset`` case (five core resets 700 to 1,500 cycles into a full OR tile,
+  each followed by a good tile) does not catch it.
