@@ -18,3 +18,8 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
 # 10,000 scan flops of the die. Its minimum stays at 0 for hold.
 set_input_delay {*}[at_mean_arrival core_clk] -max -500 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+
+# A fanout limit makes the repairs build scan_en and other wide nets as
+# trees of buffers clustered by place, instead of strings of long-wire
+# buffers (the lane's scan_en reached 0.47 ns of slew at its SE pins so).
+set_max_fanout 16 [current_design]

@@ -19,3 +19,16 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
 # simulation. Its minimum stays at 0 for hold.
 set_input_delay {*}[at_mean_arrival core_clk] -max -300 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+
+# Capture mode lets the tap inputs change 50 ps before the mean and wants the
+# tap outputs held 90 ps after it (capture.sdc). The flow repairs hold
+# against these, the wider of the two modes' minimum budgets; the routed lane
+# of route_second, repaired against the func budgets only, missed capture
+# hold at the ports by 25 to 43 ps.
+set_input_delay {*}[at_mean_arrival core_clk] -min -50 $tap_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -min -90 $tap_outputs
+
+# A fanout limit makes the repairs build scan_en and other wide nets as
+# trees of buffers clustered by place, instead of strings of long-wire
+# buffers (scan_en reached 0.47 ns of slew at the SE pins in route_second).
+set_max_fanout 16 [current_design]

@@ -48,6 +48,14 @@ detailed_placement
 # Left on the clock, the skip SRAMs would get a macro tree of their own
 set sram_clocks [take_off_clock $macro_masters clk]
 
+# In top_first a gate's clock arrived about 290 ps before its flops' behind
+# gates of 260 flops spread over up to 190 um, and enables from the tile
+# control and the distributor missed by 20 to 316 ps. Gates are split by
+# place to at most clock_gate_max_loads flops each.
+split_clock_gates $clock_gate_max_loads {u_test_clkgen.*}
+global_connect
+detailed_placement
+
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \

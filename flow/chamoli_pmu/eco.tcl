@@ -1,3 +1,2 @@
-# Top ECO on the routed database
-# repair_timing is not run here, for the reason given in the lane's ECO file.
-# The clock alignment buffers stay as the tree built them.
+# Top edits on the routed database, after the stage's threshold-voltage
+# swaps: none so far. The clock alignment buffers stay as the tree built them.

@@ -53,6 +53,10 @@ set scan_not_last {*stage1*}
 
 # Placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* *_SL}
+# The HB delay cells in RVT and LVT are freed for hold repair alone: they give
+# more delay for their area than buffers. Freed for every repair, they became
+# the placement's long-wire buffers (a -300 ps trial of the lane).
+set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 # The band is about a fifth full, but the distributor, drain and splitter
 # crowd its centre beside the stream pins. At 0.6 the centre overflowed on
 # M2, M4 and M6 in global routing (734 gcells at x of 200 to 280 um).
@@ -65,7 +69,13 @@ set min_clock_layer M4
 
 # Clock tree and repairs
 set hold_margin 6
+# Margin for the extraction after routing, where no repair can run (see the
+# lane's settings)
+set setup_margin 20
+set slew_margin 20
 set hold_buffer_percent 30
+# Flops behind one clock gate once the gates are split by place
+set clock_gate_max_loads 48
 
 # Global routing. Only M2, M4 and M6 run horizontally in the band, and the
 # buses fill them while M7 stays nearly empty, so the horizontal layers are

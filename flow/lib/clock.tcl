@@ -5,7 +5,7 @@ source [file join $flow_dir lib clock_tree.tcl]
 load_stage_corners 3_place
 read_constraints
 source [file join $platform_dir setRC.tcl]
-set_dont_use $dont_use_cells
+apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Tree
@@ -20,8 +20,8 @@ report_clock_latency -digits 1 > [file join $report_dir clock.latency.txt]
 report_stage clock_tree
 
 # Repairs: setup, then hold at both corners
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_hold
 detailed_placement
 optimize_mirroring
 global_connect

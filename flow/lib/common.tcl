@@ -66,6 +66,27 @@ proc read_timing_views {corner} {
     }
 }
 
+# Cells the repairs may not use
+proc apply_dont_use {} {
+    set_dont_use $::dont_use_cells
+}
+
+# Hold repair, with the level's hold cells free for it alone
+proc repair_hold {} {
+    set cells {}
+    if {[info exists ::hold_cells] && [llength $::hold_cells] > 0} {
+        set cells [get_lib_cells $::hold_cells]
+        if {[llength $cells] == 0} {
+            flow_fail "hold cells $::hold_cells match no cell"
+        }
+        unset_dont_use $cells
+    }
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+    if {[llength $cells] > 0} {
+        set_dont_use $cells
+    }
+}
+
 proc load_stage {name corner} {
     read_db [file join $::build_dir $name.odb]
     read_timing_views $corner

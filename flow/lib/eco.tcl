@@ -1,13 +1,39 @@
-# ECO stage on the routed database: the level's own edits, and a new route of
-# the nets they touched and of the nets at the detailed router's last markers
+# ECO stage on the routed database: timing repair by threshold-voltage swaps
+# on extracted parasitics, the level's own edits, and a new route of the nets
+# that they touched and of the nets at the detailed router's last markers
 source [file join [file dirname [info script]] common.tcl]
+
+# Parasitics of the routed database, extracted in a session of its own
+set spef [file join $build_dir 5_2_route.spef]
+set ::env(EXTRACT_STAGE) 5_2_route
+set ::env(EXTRACT_SPEF) $spef
+if {[catch {exec openroad -exit -no_init -threads $::env(THREADS) \
+        [file join $flow_dir lib extract.tcl] > [file join $build_dir logs eco_extract.log] 2>@1} message]} {
+    flow_fail "extraction of 5_2_route: $message"
+}
+if {![file exists $spef] || [file size $spef] == 0} {
+    flow_fail "extraction of 5_2_route wrote no parasitics"
+}
 
 load_stage_corners 5_2_route
 read_constraints 1
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
-set_dont_use $dont_use_cells
+apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# The resizer works on a routed database only inside the global router's
+# incremental mode, on guides of its own: without them every resize crashed
+# in the router's database callback (addDirtyNet, from swapMaster).
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50
+global_route -start_incremental
+foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+}
+report_stage eco_before
 
 # Every instance and net before the edits, to find what they touched
 set block [ord::get_db_block]
@@ -16,16 +42,29 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Setup repair by threshold-voltage swaps alone. A cell and its other
+# flavours share their outline and pins (their LEFs differ only in the
+# implant layers), so the wires stay as they are and the extracted
+# parasitics still hold. They aim 5 ps above zero. Buffers or new sizes would need new wires, and
+# their nets' guides failed the resizer's incremental route (RSZ-0074).
+repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
 source [file join $level_dir eco.tcl]
+global_route -end_incremental
 detailed_placement
+report_stage eco
 
 # Nets whose pins changed or moved lose their wires and are routed again
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        # The same cell in another flavour keeps its wires
+        regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+        regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} new_base
+        if {$base eq $new_base && $location eq [$inst getLocation]} {
+            continue
+        }
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

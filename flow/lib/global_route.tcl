@@ -5,7 +5,7 @@ load_stage_corners 4_cts
 read_constraints 1
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
-set_dont_use $dont_use_cells
+apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Guides
@@ -19,9 +19,9 @@ report_stage global_route_before_repair
 
 # Repairs on the guides, then a fresh route. The incremental router stopped
 # on the top with GRT-0229 (an edge usage of 65535 in one gcell).
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_design -slew_margin $slew_margin
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_hold
 detailed_placement
 global_route -congestion_iterations 50 \
     -congestion_report_file [file join $report_dir global_route.repaired.rpt]

@@ -5,7 +5,7 @@ source [file join $flow_dir lib scan.tcl]
 load_stage 2_floorplan SS
 read_constraints
 source [file join $platform_dir setRC.tcl]
-set_dont_use $dont_use_cells
+apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Global placement
@@ -19,7 +19,7 @@ check_constraints place
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $slew_margin
 
 # Detailed placement
 detailed_placement

@@ -8,9 +8,11 @@ set_wire_rc -clock -layer M5
 # well before the registers (174 ps in the first trial).
 set sram_clocks [take_off_clock $macro_masters clk]
 
+# With BUFx4 leaves the routed lane of route_second had 64.5 ps of slew at two
+# register clock pins at TT, against 60 ps: the leaves start at BUFx8.
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -sink_clustering_enable \
     -dont_use_dummy_load \
     -repair_clock_nets

@@ -41,6 +41,10 @@ set scan_not_last {*stage1*}
 
 # Placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* *_SL}
+# The HB delay cells in RVT and LVT are freed for hold repair alone: they give
+# more delay for their area than buffers. Freed for every repair, they became
+# the placement's long-wire buffers (a -300 ps trial of the lane).
+set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 # A site of padding on each side takes the placed area to 69% of the rows
 set place_density 0.70
 
@@ -50,8 +54,19 @@ set max_routing_layer M6
 set min_clock_layer M4
 
 # Clock tree and repairs
-# Flat timing reads hold inside a lane 4 to 6 ps worse than the lane alone.
-set hold_margin 6
+# Flat timing reads hold inside a lane 4 to 6 ps worse than the lane alone,
+# and the routed lane of route_second read hold 1 ps below the global route's
+# figure after its last repair, which itself ended 12 ps under the margin
+# of 6 (runs/route_second.rst).
+set hold_margin 15
+# The routed lane of route_second read setup 87 ps worse once extracted than
+# its global route did, and no repair can run on the routed database here
+# (the resizer crashes in the global router's callback), so the repairs
+# ahead of routing keep a margin. Most of that gap sat on one 27-load net,
+# which the fanout limit of the flow SDC now splits.
+set setup_margin 30
+# Scan-enable and long nets ended at 0.47 ns of slew against 0.32
+set slew_margin 20
 # Most hold repair is on the scan paths, which are stitched by location and
 # so are short wherever the tree's skew runs against them.
 set hold_buffer_percent 30
