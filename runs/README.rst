@@ -36,4 +36,7 @@ ir_first            both         IR, trial     \-        \-        \-         \-
 signoff_lane_first  merge_lane   sign-off      -89.7     -4.29     -42.9      \-        0    4,008
 top_first           chamoli_pmu  placement     -5,038.5  -6,037.8  \-         \-        \-   5,884
 top_first           chamoli_pmu  clock tree    -2,622.8  -139.2    +3.8       \-        \-   6,542
+eco_first           merge_lane   routed ECO    +6.3      0         -7.1       \-        0    4,008
+top_split_trial     chamoli_pmu  clock tree    +7.0      0         +4.0       \-        \-   6,541
+top_split_trial     chamoli_pmu  global route  -56.5     -1.4      -20.2      \-        \-   6,630
 ==================  ===========  ============  ========  ========  =========  ========  ===  ==========

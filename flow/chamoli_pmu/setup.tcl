@@ -68,10 +68,15 @@ set max_routing_layer M7
 set min_clock_layer M4
 
 # Clock tree and repairs
-set hold_margin 6
-# Margin for the extraction after routing, where no repair can run (see the
-# lane's settings)
-set setup_margin 20
+# The fresh route after the global-route stage's repairs moved hold by up to
+# 26 ps in a trial at the margin of 6 (the skip SRAMs' address inputs read
+# -20 ps), and no hold repair runs after routing.
+set hold_margin 15
+# Margin for the estimates after the fresh route and for extraction. In a
+# trial at 20 the stream inputs' paths into the splitter went from +7 ps
+# after the tree to -56 ps at global route. The ECO stage swaps threshold
+# voltages on the routed database, but can't buffer or resize.
+set setup_margin 30
 set slew_margin 20
 set hold_buffer_percent 30
 # Flops behind one clock gate once the gates are split by place

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Parasitics of the routed database, extracted in a session of its own
 set spef [file join $build_dir 5_2_route.spef]
+file mkdir [file join $build_dir logs]
 set ::env(EXTRACT_STAGE) 5_2_route
 set ::env(EXTRACT_SPEF) $spef
 if {[catch {exec openroad -exit -no_init -threads $::env(THREADS) \
@@ -19,7 +20,10 @@ load_stage_corners 5_2_route
 read_constraints 1
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
-apply_dont_use
+# SLVT cells, barred ahead of routing, are free for the swaps here: the
+# specification allows up to 32% of the cells in SLVT, and the flow uses none
+# before this stage.
+set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_SL]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # The resizer works on a routed database only inside the global router's
