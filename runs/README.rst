@@ -39,4 +39,9 @@ top_first           chamoli_pmu  clock tree    -2,622.8  -139.2    +3.8       \-
 eco_first           merge_lane   routed ECO    +6.3      0         -7.1       \-        0    4,008
 top_split_trial     chamoli_pmu  clock tree    +7.0      0         +4.0       \-        \-   6,541
 top_split_trial     chamoli_pmu  global route  -56.5     -1.4      -20.2      \-        \-   6,630
+route_third         merge_lane   placement     -21.8     -0.10     \-         \-        \-   3,671
+route_third         merge_lane   clock tree    +8.6      0         +9.9       \-        \-   4,125
+route_third         merge_lane   global route  +3.5      0         +13.4      \-        \-   4,133
+route_third         merge_lane   routed        -37.6     -0.24     +7.8       \-        8    4,133
+route_third         merge_lane   routed ECO    +5.5      0         +7.8       \-        8    4,133
 ==================  ===========  ============  ========  ========  =========  ========  ===  ==========

@@ -1,0 +1,59 @@
+Third route of the lane
+=======================
+
+``make lane-gds lane-views`` (14 threads in routing) on the RTL of the
+freeze, with the flow of commit d5f9911 up to the detailed route, and the ECO
+stages of that commit and of d65d10d after it. The flow changes came from
+``route_second`` and ``signoff_lane_first``:
+
+* the flow SDC repairs hold against capture mode's port budgets (inputs may
+  change 50 ps before the clock's mean, outputs must hold 90 ps after it),
+  and limits fanout to 16, so that ``scan_en`` becomes a tree of buffers;
+* the repairs ahead of routing keep 30 ps of setup margin and 20 ps of slew
+  margin, and hold repair 15 ps, with the HB delay cells free for hold
+  repair alone;
+* the lane's clock leaves start at BUFx8;
+* the ECO stage swaps threshold voltages on the extracted routed database
+  (``eco_first``).
+
+Figures at SS with the flow SDC, from the stage reports in
+``build/merge_lane/reports``. The rows from ``routed`` on use parasitics
+extracted with the kit's rules, the others estimates.
+
+==================  ========  ========  =========  ==========  ===========  ============
+stage               WNS (ps)  TNS (ns)  hold (ps)  area (um2)  utilization  hold buffers
+==================  ========  ========  =========  ==========  ===========  ============
+placement           -21.8     -0.10     \-         3,671       55.9%        0
+clock tree          +8.6      0         +9.9       4,125       62.8%        8.09%
+global route        +3.5      0         +13.4      4,133       62.9%        8.17%
+routed              -37.6     -0.24     +7.8       4,133       62.9%        8.17%
+after the ECO       +5.5      0         +7.8       4,133       62.9%        8.17%
+==================  ========  ========  =========  ==========  ===========  ============
+
+The gap between global route and extraction fell from 87 ps to 41 ps, and
+23 swaps (RVT to LVT or SLVT, 0.1% of the cells) closed it. Hold after
+routing kept 7.8 ps of its 15 ps margin. The fanout limit added about 100
+um2 at placement (3,671 against 3,578 um2).
+
+Routing did not end clean. The detailed router stood at 4 to 8 markers from
+its 20th iteration; in the first attempt its stubborn-tile iterations past
+the 40th took over ten minutes each, and that run was stopped. With the
+router capped at 25 iterations, it ended after 66 minutes with 8 markers,
+all on M3 within 6 um of each other near x = 44 to 50 um, y = 6 to 9 um:
+six spacing markers and two shorts between signal wires and the VDD and VSS
+shapes there. The ECO stage then tried to route those seven nets again, first
+on fresh guides (the router tore up far more: 895 markers after its first
+pass, 190 after 25 passes, 51 minutes) and then on the stored guides; both
+attempts stopped on DRT-1231 (``dr_data[73]_reg/SI`` without an access
+point), and the second was stopped after 20 minutes. The ECO stage now
+leaves those nets as routed and names them, and the markers stay for
+sign-off's routing check.
+
+That stage (commit d65d10d) did not finish either. After the 23 swaps it
+found six nets touched by the edits, which a swap alone should not give
+(the stage compares each cell's master without its flavour suffix and its
+place); their new route stopped on the same DRT-1231 pin, and the run was
+stopped when the session ran out. Which cells it counted is not known yet:
+the stage doesn't print them. So ``make`` stops at the lane's ECO stage as
+committed, the ECO figures above come from the stage's report before that
+route, and this lane has no final database, GDS, views or sign-off run.
