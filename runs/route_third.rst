@@ -3,7 +3,7 @@ Third route of the lane
 
 ``make lane-gds lane-views`` (14 threads in routing) on the RTL of the
 freeze, with the flow of commit d5f9911 up to the detailed route, and the ECO
-stages of that commit and of d65d10d after it. The flow changes came from
+stage of the commit that adds this record. The flow changes came from
 ``route_second`` and ``signoff_lane_first``:
 
 * the flow SDC repairs hold against capture mode's port budgets (inputs may
@@ -49,11 +49,23 @@ point), and the second was stopped after 20 minutes. The ECO stage now
 leaves those nets as routed and names them, and the markers stay for
 sign-off's routing check.
 
-That stage (commit d65d10d) did not finish either. After the 23 swaps it
-found six nets touched by the edits, which a swap alone should not give
-(the stage compares each cell's master without its flavour suffix and its
-place); their new route stopped on the same DRT-1231 pin, and the run was
-stopped when the session ran out. Which cells it counted is not known yet:
-the stage doesn't print them. So ``make`` stops at the lane's ECO stage as
-committed, the ECO figures above come from the stage's report before that
-route, and this lane has no final database, GDS, views or sign-off run.
+That stage (commit d65d10d) did not finish either. After its 23 swaps it
+found six nets touched by the edits and their new route stopped on the same
+DRT-1231 pin. Printing the changed cells showed why: the resizer counts an
+HB delay cell and a buffer of the same footprint as flavours of one cell, and
+had turned three hold cells (``hold10291``, ``hold10491``, ``hold10668``,
+HB4xp67 in RVT) into BUFx4 in SLVT, with other pins and less delay. The stage
+now keeps every delay cell's master (``set_dont_touch``) and prints each cell
+that it changes in a way that needs new wires. With that, 22 swaps and no
+net touched, the stage took 90 s, and ``make`` went on to the final
+database, GDS and the three views:
+
+==================  ========  ========  =========  ===========  ======
+stage               WNS (ps)  TNS (ns)  hold (ps)  hold buffers  SLVT
+==================  ========  ========  =========  ===========  ======
+after the ECO       +5.5      0         +7.8       8.17%        0.1%
+final (extracted)   +7.4      0         -0.5       8.17%        0.1%
+==================  ========  ========  =========  ===========  ======
+
+The final stage extracts the database with its fillers and reads hold
+0.5 ps short; the lane's sign-off run on this database is ``signoff_lane_second``.

@@ -126,6 +126,19 @@ foreach inst [$block getInsts] {
 # parasitics still hold. They aim 5 ps above zero. Buffers or new sizes would
 # need new wires, and their nets' guides failed the resizer's incremental
 # route (RSZ-0074).
+# The resizer counts an HB delay cell and a buffer of the same footprint as
+# flavours of one cell: on the lane's third route it turned three hold cells
+# (HB4xp67) into BUFx4 in SLVT, new pins and less delay. Delay cells keep
+# their masters.
+set delay_cells {}
+foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]]} {
+        lappend delay_cells [get_cells -quiet [$inst getName]]
+    }
+}
+if {[llength $delay_cells] > 0} {
+    set_dont_touch $delay_cells
+}
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
 source [file join $level_dir eco.tcl]
 global_route -end_incremental
@@ -146,6 +159,11 @@ foreach inst [$block getInsts] {
         if {$base eq $new_base && $location eq [$inst getLocation]} {
             continue
         }
+    }
+    if {[dict exists $before $name]} {
+        puts "eco: $name changed from [dict get $before $name] to [[$inst getMaster] getName] [$inst getLocation]"
+    } else {
+        puts "eco: $name is new, [[$inst getMaster] getName] at [$inst getLocation]"
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
