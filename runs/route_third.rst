@@ -3,7 +3,7 @@ Third route of the lane
 
 ``make lane-gds lane-views`` (14 threads in routing) on the RTL of the
 freeze, with the flow of commit d5f9911 up to the detailed route, and the ECO
-stage of the commit that adds this record. The flow changes came from
+stage of commit ec3b78f. The flow changes came from
 ``route_second`` and ``signoff_lane_first``:
 
 * the flow SDC repairs hold against capture mode's port budgets (inputs may
