@@ -68,4 +68,23 @@ final (extracted)   +7.4      0         -0.5       8.17%        0.1%
 ==================  ========  ========  =========  ===========  ======
 
 The final stage extracts the database with its fillers and reads hold
-0.5 ps short; the lane's sign-off run on this database is ``signoff_lane_second``.
+0.5 ps short.
+
+A whole sign-off run of this database was started and stopped once its first
+checks showed 55 open nets. A run of ``signoff run --only
+lvs,routing,parasitics`` (its own ``--out``) then read::
+
+    fail opens: 55 of 29504 signal nets open: _00008_ (place5926/A on M1 at
+        61.533 90.855 um does not reach _19615_/A), _08039_ (...), net5981 (...)
+    fail rules/Metal_Spacing/M3: 6 ...   fail rules/Short/M3: 2 ...
+    fail SS: 55 of 29504 loaded nets have no or partial parasitics
+
+The 8 markers are the router's. The 55 opens are not explained yet. The same
+55 nets came back after a rebuild of the ECO stage without its closing
+``global_route -end_incremental``, so that step is not their cause (the
+stage was restored). Left to check: whether the routed database of the
+detailed-route stage already has them (the router was capped at 25
+iterations in this build), or whether the ECO session's fresh global route
+over the routed wires drops them. Until then this lane is not a sign-off
+candidate, and the sign-off figures in the README stay those of
+``signoff_lane_first``.
