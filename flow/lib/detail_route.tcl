@@ -8,9 +8,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # The lane's third route stood at 4 to 8 markers, all on M3, from its 20th
 # iteration on, while the router's stubborn-tile iterations past the 40th
-# took over ten minutes each. The router stops after 25 iterations, and the
-# ECO stage routes the nets at the markers left again from scratch, and
-# stops the flow if any marker remains.
+# took over ten minutes each. The router stops after 25 iterations. Up to 100
+# markers are kept for the ECO stage, which lists their nets and leaves them
+# as routed, so that sign-off's routing check reports them.
 detailed_route \
     -output_drc [file join $report_dir detail_route.drc.rpt] \
     -droute_end_iter 25 \

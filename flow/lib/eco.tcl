@@ -1,6 +1,7 @@
 # ECO stage on the routed database: timing repair by threshold-voltage swaps
 # on extracted parasitics, the level's own edits, and a new route of the nets
-# that they touched and of the nets at the detailed router's last markers
+# that the edits touched. The nets at the detailed router's last markers are
+# listed and left as routed.
 source [file join [file dirname [info script]] common.tcl]
 
 # Parasitics of the routed database, extracted in a session of its own
@@ -27,10 +28,7 @@ set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_SL]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# Nets at the detailed router's remaining markers are routed again first, on
-# the guides that the database keeps from the global-route stage. A fresh
-# global route here gave every net new guides, and the router then tore up
-# far more than these nets (895 markers in its first pass, 190 left after 25).
+# Nets at the detailed router's remaining markers
 set report [file join $report_dir detail_route.drc.rpt]
 if {![file readable $report]} {
     flow_fail "no detailed route report $report"
@@ -93,10 +91,12 @@ proc route_again {nets report iterations} {
     puts "eco: $violations routing markers after the ECO route"
     return $violations
 }
-# They are not routed again here for now. On the lane's third route, the
-# router stopped on DRT-1231 (dr_data[73]_reg/SI without an access point) in
-# every attempt, and each attempt took 20 to 40 minutes of a session: the
-# markers stay for sign-off's routing check, and the nets' list is above.
+# They are not routed again. On the lane's third route every new route of
+# them stopped on DRT-1231 (dr_data[73]_reg/SI without an access point),
+# after 20 to 40 minutes: on fresh guides the router tore up far more than
+# these nets (895 markers in its first pass, 190 after 25), and on the
+# guides kept from the global-route stage it stopped the same way. The
+# markers stay for sign-off's routing check.
 dict for {name net} $marked {
     puts "eco: marker net $name left as routed"
 }
@@ -133,7 +133,7 @@ foreach inst [$block getInsts] {
 set delay_cells {}
 foreach inst [$block getInsts] {
     if {[string match HB* [[$inst getMaster] getName]]} {
-        lappend delay_cells [get_cells -quiet [$inst getName]]
+        lappend delay_cells [get_cells [$inst getName]]
     }
 }
 if {[llength $delay_cells] > 0} {
