@@ -44,4 +44,9 @@ route_third         merge_lane   clock tree    +8.6      0         +9.9       \-
 route_third         merge_lane   global route  +3.5      0         +13.4      \-        \-   4,133
 route_third         merge_lane   routed        -37.6     -0.24     +7.8       \-        8    4,133
 route_third         merge_lane   routed ECO    +5.5      0         +7.8       \-        8    4,133
+route_third         merge_lane   sign-off (1)  0 (2)     0         -2.9       \-        8    4,133
 ==================  ===========  ============  ========  ========  =========  ========  ===  ==========
+
+(1) The whole sign-off run of the third route, stopped after 281 s once it
+showed 55 open nets (``route_third.rst``). (2) Setup met in every mode and
+corner in that run, read with those nets open and without their parasitics.

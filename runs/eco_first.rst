@@ -1,5 +1,5 @@
 First timing ECO on a routed database
-====================================
+=====================================
 
 The ECO stage of commit 39db46d (``flow/lib/eco.tcl``), run by hand on a copy
 of ``route_second``'s routed lane (``5_2_route.odb``) with the lane's

@@ -60,18 +60,37 @@ that it changes in a way that needs new wires. With that, 22 swaps and no
 net touched, the stage took 90 s, and ``make`` went on to the final
 database, GDS and the three views:
 
-==================  ========  ========  =========  ===========  ======
+==================  ========  ========  =========  ============  ======
 stage               WNS (ps)  TNS (ns)  hold (ps)  hold buffers  SLVT
-==================  ========  ========  =========  ===========  ======
-after the ECO       +5.5      0         +7.8       8.17%        0.1%
-final (extracted)   +7.4      0         -0.5       8.17%        0.1%
-==================  ========  ========  =========  ===========  ======
+==================  ========  ========  =========  ============  ======
+after the ECO       +5.5      0         +7.8       8.17%         0.1%
+final (extracted)   +7.4      0         -0.5       8.17%         0.1%
+==================  ========  ========  =========  ============  ======
 
 The final stage extracts the database with its fillers and reads hold
 0.5 ps short.
 
-A whole sign-off run of this database was started and stopped once its first
-checks showed 55 open nets. A run of ``signoff run --only
+A whole sign-off run of this database (``signoff run signoff/merge_lane.toml
+-j 12``, flow of commit ec3b78f) was stopped after 281 s, once it had shown
+55 open nets; the drc, ir, power, clocks, gatesim, bench, coverage and
+mutants checks had not ended. What it had reported::
+
+    PASS  lock, placement, grid, size, structure, design, macros, equiv,
+          corners, crossings, rtl
+    FAIL  parasitics   55 of 29504 loaded nets have no or partial parasitics
+    OPEN  electrical   slew/*/SS: 16 pins over; worst
+                       u_load.a_in_data[111]_reg/D 0.3579 ns (at most 0.32)
+    FAIL  slack        53 of 59 items passed: setup met in every mode and
+                       corner; hold/capture/FF -2.9 ps at 2 endpoints
+                       (ld_b_mask[1] to u_load.b_in_mask[1]_reg/D); the
+                       other fails were pending rows of route_second under
+                       which nothing failed any more
+    FAIL  lvs          1 short (VDD to ld_a_data[103] to net10279), 55 opens
+
+These figures were read with 55 nets open and without parasitics, so they
+are not sign-off figures of a finished lane; ``signoff/pending`` carries
+them with that caveat. The ``scan_en`` pins no longer appear among the slew
+misses. A run of ``signoff run --only
 lvs,routing,parasitics`` (its own ``--out``) then read::
 
     fail opens: 55 of 29504 signal nets open: _00008_ (place5926/A on M1 at
@@ -86,5 +105,5 @@ stage was restored). Left to check: whether the routed database of the
 detailed-route stage already has them (the router was capped at 25
 iterations in this build), or whether the ECO session's fresh global route
 over the routed wires drops them. Until then this lane is not a sign-off
-candidate, and the sign-off figures in the README stay those of
-``signoff_lane_first``.
+candidate, and the README gives the figures of that stopped run beside
+those of ``signoff_lane_first``.

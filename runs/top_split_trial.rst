@@ -40,3 +40,8 @@ and its hold margin from 6 to 15 ps for the real run.
 The trial's detailed route was stopped in its second iteration to free the
 cores for the lane: the first iteration took 33 minutes on six threads and
 left 20,849 markers.
+
+``runs/chamoli_pmu_split_trial.png`` is the trial's globally routed database
+(``scripts/layout_picture.py`` on a DEF written by ``scripts/write_def.tcl``):
+it has no detailed wires, so it shows the lanes, the band and the M7 to M9
+grid much as the placed picture of ``top_first`` does.
