@@ -1,6 +1,7 @@
 # ECO stage on the routed database: timing repair by threshold-voltage swaps
-# on extracted parasitics, the level's own edits, and a new route of the nets
-# that the edits touched. The nets at the detailed router's last markers are
+# on extracted parasitics (chosen in a session of their own, applied here by
+# odb), the level's own edits, and a new route of the nets that the edits
+# touched. The nets at the detailed router's last markers are
 # listed and left as routed.
 source [file join [file dirname [info script]] common.tcl]
 
@@ -101,47 +102,61 @@ dict for {name net} $marked {
     puts "eco: marker net $name left as routed"
 }
 
-# The resizer works on a routed database only inside the global router's
-# incremental mode, on guides of its own: without them every resize crashed
-# in the router's database callback (addDirtyNet, from swapMaster).
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+# The swaps, found in a session of their own (eco_swaps.tcl), whose
+# database is dropped: there the global router's incremental mode took the
+# detailed wires off every net at a cell that the resizer tried. Here they
+# are applied to the routed database by odb, which keeps every wire.
+set swaps_file [file join $build_dir eco_swaps.txt]
+file delete $swaps_file
+set ::env(ECO_SPEF) $spef
+set ::env(ECO_SWAPS) $swaps_file
+if {[catch {exec openroad -exit -no_init -threads $::env(THREADS) \
+        [file join $flow_dir lib eco_swaps.tcl] > [file join $build_dir logs eco_swaps.log] 2>@1} message]} {
+    flow_fail "swap search: $message (log in [file join $build_dir logs eco_swaps.log])"
 }
-global_route -congestion_iterations 50
-global_route -start_incremental
+if {![file readable $swaps_file]} {
+    flow_fail "the swap search wrote no list"
+}
 foreach corner {SS FF} {
     read_spef -corner $corner $spef
 }
 report_stage eco_before
 
-# Every instance before the edits, to find what they touched
+# Every instance and wire before the edits, to find what they touched
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-# Setup repair by threshold-voltage swaps alone. A cell and its other
-# flavours share their outline and pins (their LEFs differ only in the
-# implant layers), so the wires stay as they are and the extracted
-# parasitics still hold. They aim 5 ps above zero. Buffers or new sizes would
-# need new wires, and their nets' guides failed the resizer's incremental
-# route (RSZ-0074).
-# The resizer counts an HB delay cell and a buffer of the same footprint as
-# flavours of one cell: on the lane's third route it turned three hold cells
-# (HB4xp67) into BUFx4 in SLVT, new pins and less delay. Delay cells keep
-# their masters.
-set delay_cells {}
-foreach inst [$block getInsts] {
-    if {[string match HB* [[$inst getMaster] getName]]} {
-        lappend delay_cells [get_cells [$inst getName]]
+set routed {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set routed [$net getName] [[$net getWire] length]
     }
 }
-if {[llength $delay_cells] > 0} {
-    set_dont_touch $delay_cells
+
+set channel [open $swaps_file]
+set swaps 0
+foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {[llength $line] != 2} {
+        flow_fail "unread line in $swaps_file: $line"
+    }
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        flow_fail "swap $line names no instance or master"
+    }
+    if {![$inst swapMaster $master]} {
+        flow_fail "swap $line refused"
+    }
+    incr swaps
 }
-repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
+close $channel
+puts "eco: $swaps threshold-voltage swaps applied"
 source [file join $level_dir eco.tcl]
-global_route -end_incremental
 # No detailed placement here: the swaps keep every outline, and after them
 # it moved cells on the lane's third route, whose six nets then needed a new
 # route. A level's own edits that add or resize cells legalise them.
@@ -176,6 +191,22 @@ puts "eco: [dict size $touched] nets touched by the edits"
 if {[dict size $touched] > 0} {
     route_again $touched [file join $report_dir eco_edit_route.drc.rpt] 25
 }
+# Every other routed net keeps its wires as they were
+set lost 0
+dict for {name length} $routed {
+    if {[dict exists $touched $name]} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [[$net getWire] length] != $length} {
+        puts "eco: net $name lost or changed its wires"
+        incr lost
+    }
+}
+if {$lost > 0} {
+    flow_fail "$lost routed nets that no edit touched lost or changed their wires"
+}
+puts "eco: [dict size $routed] routed nets checked, none lost or changed its wires"
 check_placement -verbose
 check_supply 1
 
