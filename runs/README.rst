@@ -9,43 +9,44 @@ estimates, and any slack through an SRAM rests on its typical-only view. Area
 is standard-cell area without taps. A dash marks a figure that the stage does
 not produce yet.
 
-==================  ===========  ============  ========  ========  =========  ========  ===  ==========
-record              level        stage         WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  area (um2)
-==================  ===========  ============  ========  ========  =========  ========  ===  ==========
-synth_width         merge_lane   synthesis     \-        \-        \-         \-        \-   2,961
-place_first         merge_lane   placement     -132.4    -17.2     \-         \-        \-   3,514
-place_first         chamoli_pmu  placement     -1,408.5  -50.6     \-         \-        \-   5,829
-clock_first         merge_lane   clock tree    +0.8      0         \-         \-        \-   3,692
-ci_checks           merge_lane   placement     -132.4    -17.2     \-         \-        \-   3,514
-place_second        merge_lane   placement     -12.7     -0.02     \-         \-        \-   3,550
-place_second        chamoli_pmu  placement     -49.0     -0.76     \-         \-        \-   5,829
-bench_first         chamoli_pmu  RTL bench     \-        \-        \-         \-        \-   \-
-mutants_first       both         RTL bench     \-        \-        \-         \-        \-   \-
-place_third         merge_lane   placement     -19.8     -0.11     \-         \-        \-   3,562
-place_third         chamoli_pmu  placement     -28.4     -0.17     \-         \-        \-   5,826
-clock_second        merge_lane   clock tree    -1.5      -0.002    +3.7       \-        \-   3,975
-route_first         merge_lane   global route  -7.3      -0.008    +0.6       0         \-   3,984
-route_first         merge_lane   detail route  \-        \-        \-         \-        4    \-
-rtl_freeze          chamoli_pmu  trial clock   -89.6     -0.32     -1.2       \-        \-   \-
-route_second        merge_lane   placement     -20.1     -0.05     \-         \-        \-   3,578
-route_second        merge_lane   clock tree    -4.5      -0.005    +4.5       \-        \-   3,989
-route_second        merge_lane   global route  -2.7      -0.003    -6.3       0         \-   4,008
-route_second        merge_lane   routed        -89.7     -4.31     -7.1       \-        0    4,008
-shift_first         both         shift sim     \-        \-        \-         \-        \-   \-
-ir_first            both         IR, trial     \-        \-        \-         \-        \-   \-
-signoff_lane_first  merge_lane   sign-off      -89.7     -4.29     -42.9      \-        0    4,008
-top_first           chamoli_pmu  placement     -5,038.5  -6,037.8  \-         \-        \-   5,884
-top_first           chamoli_pmu  clock tree    -2,622.8  -139.2    +3.8       \-        \-   6,542
-eco_first           merge_lane   routed ECO    +6.3      0         -7.1       \-        0    4,008
-top_split_trial     chamoli_pmu  clock tree    +7.0      0         +4.0       \-        \-   6,541
-top_split_trial     chamoli_pmu  global route  -56.5     -1.4      -20.2      \-        \-   6,630
-route_third         merge_lane   placement     -21.8     -0.10     \-         \-        \-   3,671
-route_third         merge_lane   clock tree    +8.6      0         +9.9       \-        \-   4,125
-route_third         merge_lane   global route  +3.5      0         +13.4      \-        \-   4,133
-route_third         merge_lane   routed        -37.6     -0.24     +7.8       \-        8    4,133
-route_third         merge_lane   routed ECO    +5.5      0         +7.8       \-        8    4,133
-route_third         merge_lane   sign-off (1)  0 (2)     0         -2.9       \-        8    4,133
-==================  ===========  ============  ========  ========  =========  ========  ===  ==========
+===================  ===========  ============  ========  ========  =========  ========  ===  ==========
+record               level        stage         WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC  area (um2)
+===================  ===========  ============  ========  ========  =========  ========  ===  ==========
+synth_width          merge_lane   synthesis     \-        \-        \-         \-        \-   2,961
+place_first          merge_lane   placement     -132.4    -17.2     \-         \-        \-   3,514
+place_first          chamoli_pmu  placement     -1,408.5  -50.6     \-         \-        \-   5,829
+clock_first          merge_lane   clock tree    +0.8      0         \-         \-        \-   3,692
+ci_checks            merge_lane   placement     -132.4    -17.2     \-         \-        \-   3,514
+place_second         merge_lane   placement     -12.7     -0.02     \-         \-        \-   3,550
+place_second         chamoli_pmu  placement     -49.0     -0.76     \-         \-        \-   5,829
+bench_first          chamoli_pmu  RTL bench     \-        \-        \-         \-        \-   \-
+mutants_first        both         RTL bench     \-        \-        \-         \-        \-   \-
+place_third          merge_lane   placement     -19.8     -0.11     \-         \-        \-   3,562
+place_third          chamoli_pmu  placement     -28.4     -0.17     \-         \-        \-   5,826
+clock_second         merge_lane   clock tree    -1.5      -0.002    +3.7       \-        \-   3,975
+route_first          merge_lane   global route  -7.3      -0.008    +0.6       0         \-   3,984
+route_first          merge_lane   detail route  \-        \-        \-         \-        4    \-
+rtl_freeze           chamoli_pmu  trial clock   -89.6     -0.32     -1.2       \-        \-   \-
+route_second         merge_lane   placement     -20.1     -0.05     \-         \-        \-   3,578
+route_second         merge_lane   clock tree    -4.5      -0.005    +4.5       \-        \-   3,989
+route_second         merge_lane   global route  -2.7      -0.003    -6.3       0         \-   4,008
+route_second         merge_lane   routed        -89.7     -4.31     -7.1       \-        0    4,008
+shift_first          both         shift sim     \-        \-        \-         \-        \-   \-
+ir_first             both         IR, trial     \-        \-        \-         \-        \-   \-
+signoff_lane_first   merge_lane   sign-off      -89.7     -4.29     -42.9      \-        0    4,008
+top_first            chamoli_pmu  placement     -5,038.5  -6,037.8  \-         \-        \-   5,884
+top_first            chamoli_pmu  clock tree    -2,622.8  -139.2    +3.8       \-        \-   6,542
+eco_first            merge_lane   routed ECO    +6.3      0         -7.1       \-        0    4,008
+top_split_trial      chamoli_pmu  clock tree    +7.0      0         +4.0       \-        \-   6,541
+top_split_trial      chamoli_pmu  global route  -56.5     -1.4      -20.2      \-        \-   6,630
+route_third          merge_lane   placement     -21.8     -0.10     \-         \-        \-   3,671
+route_third          merge_lane   clock tree    +8.6      0         +9.9       \-        \-   4,125
+route_third          merge_lane   global route  +3.5      0         +13.4      \-        \-   4,133
+route_third          merge_lane   routed        -37.6     -0.24     +7.8       \-        8    4,133
+route_third          merge_lane   routed ECO    +5.5      0         +7.8       \-        8    4,133
+route_third          merge_lane   sign-off (1)  0 (2)     0         -2.9       \-        8    4,133
+signoff_lane_second  merge_lane   sign-off      +5.5      0         +7.8       \-        8    4,133
+===================  ===========  ============  ========  ========  =========  ========  ===  ==========
 
 (1) The whole sign-off run of the third route, stopped after 281 s once it
 showed 55 open nets (``route_third.rst``). (2) Setup met in every mode and

@@ -1213,7 +1213,7 @@ task automatic run_testmode();
     #(test_period * 1.5);
     core_reset_fall();
     reg_reset_fall();
-    core_cycles(3);
+    core_cycles(CORE_RESET_CYCLES);
     #(test_period * 1.5);
     core_reset_rise();
     reg_reset_rise();
