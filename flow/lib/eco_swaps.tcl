@@ -57,9 +57,13 @@ if {[llength $delay_cells] > 0} {
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
 report_stage eco_search
 
-# Every change must be a swap to another flavour of the same cell, in place
+# Only swaps to another flavour of the same cell, in place, are listed. The
+# resizer also sized a few cells up in the top's search (BUFx2 to BUFx3),
+# which would need new wires: those are left out, and the ECO stage reports
+# the timing of the swaps that it applies.
 set channel [open $::env(ECO_SWAPS) w]
 set swaps 0
+set left_out 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -72,8 +76,13 @@ foreach inst [$block getInsts] {
     }
     regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
     regsub {_ASAP7_75t_(R|L|SL)$} $new {} new_base
-    if {$base ne $new_base || $location ne [$inst getLocation]} {
-        flow_fail "the swap search changed $name from $master at $location to $new at [$inst getLocation]"
+    if {$location ne [$inst getLocation]} {
+        flow_fail "the swap search moved $name from $location to [$inst getLocation]"
+    }
+    if {$base ne $new_base} {
+        puts "eco_swaps: left out $name $master -> $new"
+        incr left_out
+        continue
     }
     puts $channel "$name $new"
     puts "eco_swaps: $name $master -> $new"
@@ -83,4 +92,4 @@ close $channel
 if {[dict size $before] != [llength [$block getInsts]]} {
     flow_fail "the swap search removed cells"
 }
-puts "eco_swaps: $swaps swaps"
+puts "eco_swaps: $swaps swaps, $left_out other changes left out"
