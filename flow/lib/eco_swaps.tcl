@@ -57,10 +57,11 @@ if {[llength $delay_cells] > 0} {
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
 report_stage eco_search
 
-# Only swaps to another flavour of the same cell, in place, are listed. The
-# resizer also sized a few cells up in the top's search (BUFx2 to BUFx3),
-# which would need new wires: those are left out, and the ECO stage reports
-# the timing of the swaps that it applies.
+# Only swaps to another flavour of the same cell, in place, are listed, one
+# Tcl list a line (escaped names carry backslashes). The resizer also sized
+# a few cells up in the top's search (BUFx2 to BUFx3), which would need new
+# wires: those are left out, and the ECO stage reports the timing of the
+# swaps that it applies.
 set channel [open $::env(ECO_SWAPS) w]
 set swaps 0
 set left_out 0
@@ -84,7 +85,7 @@ foreach inst [$block getInsts] {
         incr left_out
         continue
     }
-    puts $channel "$name $new"
+    puts $channel [list $name $new]
     puts "eco_swaps: $name $master -> $new"
     incr swaps
 }
