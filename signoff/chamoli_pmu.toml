@@ -47,6 +47,77 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by the flow after synthesis; the RTL only declares the ports"
 
+# Register handshake between reg_clk and core_clk (reg_cdc), and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_cdc.ack_reg", "u_reg_cdc.req_reg"]
+reason = "request and acknowledge levels of the four-phase handshake, each into a two-flop synchronizer (u_req_sync on core_clk, u_ack_sync on reg_clk)"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.stage1_reg", "u_reg_reset.stage2_reg"]
+reason = "asynchronous register reset pin into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg", "u_core_reset_reg_clk.stage1_reg", "u_core_reset_reg_clk.stage2_reg"]
+reason = "asynchronous core reset pin into its reset synchronizers on core_clk and reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_data[*]_reg", "core_index[*]_reg", "core_write_reg"]
+reason = "the register port holds address, write flag and data steady while req is up; the core side loads them only on access, which follows from u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_read_data[*]_reg"]
+to = ["u_reg_port.answer[*]_reg"]
+reason = "read data held in reg_cdc from the core access until ack falls; the register port loads it once ack_seen, from u_ack_sync, has risen"
+
+# In test mode the reset pins bypass their synchronizers and act directly
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["core_rst_n", "reg_rst_n"]
+reason = "in test mode both reset synchronizers are bypassed and the tester drives the reset pins between capture frames, so they reach the registers directly"
+
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axis_a_tkeep[1]", "s_axis_a_tkeep[2]", "s_axis_a_tkeep[3]", "s_axis_a_tkeep[4]",
+    "s_axis_a_tkeep[5]", "s_axis_a_tkeep[6]", "s_axis_a_tkeep[7]", "s_axis_a_tkeep[9]",
+    "s_axis_a_tkeep[10]", "s_axis_a_tkeep[11]", "s_axis_a_tkeep[12]",
+    "s_axis_a_tkeep[13]", "s_axis_a_tkeep[14]", "s_axis_a_tkeep[15]",
+    "s_axis_a_tkeep[17]", "s_axis_a_tkeep[18]", "s_axis_a_tkeep[19]",
+    "s_axis_a_tkeep[20]", "s_axis_a_tkeep[21]", "s_axis_a_tkeep[22]",
+    "s_axis_a_tkeep[23]", "s_axis_a_tkeep[25]", "s_axis_a_tkeep[26]",
+    "s_axis_a_tkeep[27]", "s_axis_a_tkeep[28]", "s_axis_a_tkeep[29]",
+    "s_axis_a_tkeep[30]", "s_axis_a_tkeep[31]", "s_axis_b_tkeep[1]",
+    "s_axis_b_tkeep[2]", "s_axis_b_tkeep[3]", "s_axis_b_tkeep[4]", "s_axis_b_tkeep[5]",
+    "s_axis_b_tkeep[6]", "s_axis_b_tkeep[7]", "s_axis_b_tkeep[9]",
+    "s_axis_b_tkeep[10]", "s_axis_b_tkeep[11]", "s_axis_b_tkeep[12]",
+    "s_axis_b_tkeep[13]", "s_axis_b_tkeep[14]", "s_axis_b_tkeep[15]",
+    "s_axis_b_tkeep[17]", "s_axis_b_tkeep[18]", "s_axis_b_tkeep[19]",
+    "s_axis_b_tkeep[20]", "s_axis_b_tkeep[21]", "s_axis_b_tkeep[22]",
+    "s_axis_b_tkeep[23]", "s_axis_b_tkeep[25]", "s_axis_b_tkeep[26]",
+    "s_axis_b_tkeep[27]", "s_axis_b_tkeep[28]", "s_axis_b_tkeep[29]",
+    "s_axis_b_tkeep[30]", "s_axis_b_tkeep[31]"
+]
+reason = "only tkeep[8*i] of each entry is read on the stream inputs; the other seven keep bits of an entry carry the same value"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are word-aligned and only reg_addr[7:2] is decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register uses write-data bits 31:24 (the widest field is 11 bits), and the register port carries only bits 23:0 to the core side"
+
 # Tester clock in mission mode (the frame counter runs on it) and test-mode budgets
 [[timing.clock]]
 name = "test_clk"
