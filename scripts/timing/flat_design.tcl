@@ -211,10 +211,46 @@ proc check_annotation {} {
     }
     puts -nonewline $log
     if {$missing > 0} {
+        # A driver whose net reaches no load has no wire to extract (the
+        # inputs that the design does not read): it is counted apart
         set listing [captured {report_parasitic_annotation -report_unannotated}]
-        foreach line [lrange [split [string trim $listing] \n] 0 11] {
-            puts "  $line"
+        set unloaded 0
+        set shown 0
+        foreach line [split [string trim $listing] \n] {
+            set name [string trim $line]
+            if {$name eq "" || [string match "Found *" $name] || [string match "*:" $name]} {
+                continue
+            }
+            set net ""
+            if {[get_ports -quiet $name] ne ""} {
+                set net [get_nets -quiet $name]
+            } else {
+                set pin [get_pins -quiet $name]
+                if {$pin ne ""} {
+                    set net [get_nets -quiet -of_objects $pin]
+                }
+            }
+            set loads {}
+            if {$net ne ""} {
+                set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+                set output [get_ports -quiet [get_full_name $net]]
+                if {$output ne "" && [get_property $output direction] ne "input"} {
+                    lappend loads $output
+                }
+            }
+            if {$net ne "" && [llength $loads] == 0} {
+                incr unloaded
+                continue
+            }
+            if {$shown < 12} {
+                puts "  $name"
+                incr shown
+            }
         }
+        puts "$unloaded unannotated driver(s) reach no load"
+        set missing [expr {$missing - $unloaded}]
+    }
+    if {$missing > 0} {
         if {[setting PARTIAL_PARASITICS 0]} {
             note "$missing driver(s) without full parasitics, accepted by PARTIAL_PARASITICS=1 for development only"
         } else {
