@@ -46,6 +46,13 @@ route_third          merge_lane   routed        -37.6     -0.24     +7.8       \
 route_third          merge_lane   routed ECO    +5.5      0         +7.8       \-        8    4,133
 route_third          merge_lane   sign-off (1)  0 (2)     0         -2.9       \-        8    4,133
 signoff_lane_second  merge_lane   sign-off      +5.5      0         +7.8       \-        8    4,133
+top_route_first      chamoli_pmu  placement     -39.6     -1.13     \-         \-        \-   5,933
+top_route_first      chamoli_pmu  clock tree    +4.6      0         +13.6      \-        \-   6,661
+top_route_first      chamoli_pmu  global route  -42.1     -0.85     -3.1       \-        \-   6,753
+top_route_first      chamoli_pmu  routed        -72.2     -1.96     -11.2      \-        0    6,753
+top_route_first      chamoli_pmu  routed ECO    -31.2     -0.11     -11.2      \-        0    6,753
+top_route_first      both         flat timing   -55.5     -0.87     -201.6     \-        \-   \-
+signoff_top_first    chamoli_pmu  sign-off      -8.5      -0.009    -201.6     \-        0    6,753
 ===================  ===========  ============  ========  ========  =========  ========  ===  ==========
 
 (1) The whole sign-off run of the third route, stopped after 281 s once it
