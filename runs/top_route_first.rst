@@ -104,3 +104,8 @@ test-clock inputs of the two muxes of group 0.
 
 IR of the lane alone reads 0.78% on VSS at 1.25 times the workload, over
 its 0.75% share, while the sum with the top stays under 3%.
+
+``runs/chamoli_pmu_ir_func_vss.png`` is the top's VSS drop map on M1 from
+``make ir`` (functional, 1.25 times the workload, scaled down from
+``build/own/ir/chamoli_pmu/func.VSS.M1.png``); the lanes' own drop is added
+to it in the figures above.
