@@ -97,3 +97,15 @@ Shift simulation
 at SS and FF, 11 chains and 5,725 bits each. The capture failure at SS of
 ``shift_first`` is gone since ``scan_en`` became a buffer tree with its frame
 budget.
+
+Rerun after the fixes
+---------------------
+
+The same command at ``-j 14``, after the bench fix and the pending update
+(commit a54a2a7), on the lane's GDS as the rerun ECO wrote it again::
+
+    SIGNOFF OPEN merge_lane (not signed off): 23 passed; open: routing, ir,
+    lvs, electrical
+
+It took 11 minutes. Gatesim passed 24 of 24, and the open checks are those
+of the pending rows.
