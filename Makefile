@@ -188,10 +188,11 @@ lane-widths:
 	done
 
 # chamoli_pmu, on the routed lane's views. The top's stages follow the
-# content of the lane's views and GDS, not the lane's scripts, so a lane
-# stage that reruns to the same result leaves the top as it is. Those files
-# are read when make starts, so make all builds the lane in a pass of its own
-# first.
+# content of the lane's views and final DEF, not the lane's scripts, so a
+# lane stage that reruns to the same result leaves the top as it is. The DEF
+# stands for the lane's GDS, whose header carries the time it was written.
+# Those files are read when make starts, so make all builds the lane in a
+# pass of its own first.
 
 TOP_SDC ?= constraints/chamoli_pmu/flow.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/chamoli_pmu/func.sdc
@@ -200,7 +201,7 @@ TOP_RTL := $(call sources,design.json)
 TOP_INC := $(call includes,design.json)
 TOP_FLOW := $(TOP_SCRIPTS)/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl $(TOP_SDC_FILES)
 LANE_VIEWS := $(wildcard $(BUILD)/merge_lane/views/*)
-LANE_GDS := $(wildcard $(BUILD)/merge_lane/6_final.gds)
+LANE_DEF := $(wildcard $(BUILD)/merge_lane/6_final.def)
 
 top_synth := $(BUILD)/chamoli_pmu/stamps/synth.$(call key,$(TOP_RTL) flow/lib/synth.tcl $(TOP_SCRIPTS)/setup.tcl,$(TOOLS))
 top_floorplan := $(BUILD)/chamoli_pmu/stamps/floorplan.$(call key,$(TOP_FLOW) flow/lib/floorplan.tcl $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/pdn.tcl $(TOP_SCRIPTS)/hub_pins.txt $(LANE_VIEWS),$(top_synth))
@@ -210,7 +211,7 @@ top_global_route := $(BUILD)/chamoli_pmu/stamps/global_route.$(call key,$(TOP_FL
 top_detail_route := $(BUILD)/chamoli_pmu/stamps/detail_route.$(call key,$(TOP_FLOW) flow/lib/detail_route.tcl,$(top_global_route))
 top_eco := $(BUILD)/chamoli_pmu/stamps/eco.$(call key,$(TOP_FLOW) flow/lib/eco.tcl flow/lib/eco_swaps.tcl flow/lib/extract.tcl $(TOP_SCRIPTS)/eco.tcl,$(top_detail_route))
 top_finish := $(BUILD)/chamoli_pmu/stamps/finish.$(call key,$(TOP_FLOW) flow/lib/finish.tcl,$(top_eco))
-top_gds := $(BUILD)/chamoli_pmu/stamps/gds.$(call key,$(KIT_GDS) $(LANE_GDS),$(top_finish))
+top_gds := $(BUILD)/chamoli_pmu/stamps/gds.$(call key,$(KIT_GDS) $(LANE_DEF),$(top_finish))
 
 top_views := $(BUILD)/chamoli_pmu/stamps/views.$(call key,$(TOP_FLOW) flow/lib/views.tcl,$(top_finish))
 
