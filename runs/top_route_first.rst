@@ -57,6 +57,16 @@ the macro's 50 ps hold time. A threshold-voltage swap can't add that much
 (the path's cells are RVT already, but for one LVT buffer), and the ECO
 stage has no hold buffering on a routed database yet.
 
+A trial outside the flow tried that buffering on this database. It ran a
+fresh global route, the incremental mode, ``repair_hold``, detailed
+placement, the end of the incremental mode and ``detailed_route``. The 134
+HB cells that it inserted took hold from -11.2 to +15.0 ps against the flow
+SDC, with setup unchanged at -31.2 ps. But 319 nets lost their wires, and the
+detailed router then worked over the whole die: 1,686 markers after its
+first iteration (20 minutes at 10 threads) and 1,236 at 80% of its second,
+when it was stopped. A hold ECO at the top needs a smaller edit, or a route
+confined to the nets that it touches.
+
 Own scripts on the routed design
 --------------------------------
 
