@@ -17,6 +17,12 @@ global_route -congestion_iterations 50 \
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
 
+# The level's own steps on the guides, ahead of the repairs
+set level_steps [file join $level_dir global_route.tcl]
+if {[file exists $level_steps]} {
+    source $level_steps
+}
+
 # Repairs on the guides, then a fresh route. The incremental router stopped
 # on the top with GRT-0229 (an edge usage of 65535 in one gcell).
 repair_design -slew_margin $slew_margin

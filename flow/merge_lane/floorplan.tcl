@@ -86,6 +86,29 @@ foreach lx [list $core_lx [expr {$core_ux - $pocket_width}]] {
     cut_rows_at $lx $core_ly [expr {$lx + $pocket_width}] $pocket_top
 }
 
+# M5 strap columns of the grid (pdn.tcl). Rows end at the macro halos, and
+# with a free pitch the last via stacks stood 4.5 to 5.2 um inside the row
+# ends, feeding the rails there from one side (the lane's worst VSS drop sat
+# at those ends). A pair now stands just inside each end and the pitch divides
+# the strip between them.
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_track 0.048
+set strip_lx [expr {$west_edge + $macro_halo}]
+set strip_ux [expr {$east_edge - $macro_halo}]
+set first_strap [expr {$strip_lx + 0.2}]
+set last_strap [expr {$strip_ux - 0.2 - $strap_width - $strap_spacing}]
+set strap_intervals [expr {int(ceil(($last_strap - $first_strap) / $strap_pitch_target))}]
+set strap_pitch [snap_down [expr {($last_strap - $first_strap) / $strap_intervals}] $strap_track]
+set strap_offset [format %.3f [expr {fmod($first_strap - $core_lx, $strap_pitch)}]]
+set strap_columns {}
+for {set x [expr {$core_lx + $strap_offset}]} {$x < $core_ux} {set x [expr {$x + $strap_pitch}]} {
+    lappend strap_columns [list [expr {$x - $strap_width / 2}] \
+                               [expr {$x + $strap_width * 1.5 + $strap_spacing}]]
+}
+puts [format "floorplan: M5 strap pairs every %.3f um from %.3f, strip %.3f to %.3f um" \
+          $strap_pitch [expr {$core_lx + $strap_offset}] $strip_lx $strip_ux]
+
 # Pins: all on the south edge, west to east in the order of the top's buses
 set pin_order {ld_a_* dr_* clk rst_n tile_* lane_* test_mode scan_en scan_in* scan_out* ld_b_*}
 set pins {}
@@ -111,7 +134,19 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Positions at the strip's foot, every second track of each pin layer, nearest the centre first
+# Positions at the strip's foot, every second track of each pin layer, nearest
+# the centre first. Tracks beside a strap column are left free: the straps'
+# M2 to M5 via stacks block M3 and M5 there, and the router left shorts to
+# VDD where pin wires met them (route_third).
+proc beside_strap {x clearance} {
+    foreach column $::strap_columns {
+        if {$x > [lindex $column 0] - $clearance && $x < [lindex $column 1] + $clearance} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set centre [expr {($core_lx + $core_ux) / 2}]
 set positions {}
 foreach name $pin_layers {
@@ -119,7 +154,7 @@ foreach name $pin_layers {
     lassign [[$block findTrackGrid $layer] getGridPatternX 0] origin count step
     for {set track 0} {$track < $count} {incr track $pin_pitch_tracks} {
         set x [microns [expr {$origin + $track * $step}]]
-        if {$x > $core_lx && $x < $core_ux} {
+        if {$x > $core_lx && $x < $core_ux && ![beside_strap $x $pin_strap_clearance]} {
             lappend positions [list $x $name [microns [$layer getWidth]] [expr {abs($x - $centre)}]]
         }
     }

@@ -23,11 +23,14 @@ set core_margins {bottom 2.16 top 0.54 left 0.54 right 0.54}
 set pin_layers {M3 M5}
 set pin_length 0.24
 set pin_pitch_tracks 2
+# Free M3 and M5 tracks each side of a strap pair's via stacks
+set pin_strap_clearance 0.1
 
 # Power grid
 set tap_distance 25
 set supply_pin_layer M6
 set top_supply_layer M6
+set strap_pitch_target 5.4
 
 # Scan
 set scan_enable scan_en
@@ -46,6 +49,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* *_SL}
 # the placement's long-wire buffers (a -300 ps trial of the lane).
 set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 # A site of padding on each side takes the placed area to 69% of the rows
+# Distance of each tie cell from its load
+set tie_separation 1.0
 set place_density 0.70
 
 # Routing
@@ -65,8 +70,11 @@ set hold_margin 15
 # ahead of routing keep a margin. Most of that gap sat on one 27-load net,
 # which the fanout limit of the flow SDC now splits.
 set setup_margin 30
-# Scan-enable and long nets ended at 0.47 ns of slew against 0.32
-set slew_margin 20
+# Scan-enable and long nets ended at 0.47 ns of slew against 0.32. At 20%
+# the loader's input nets (a 130 um wire from each south-edge buffer) still
+# ended at up to 0.358 ns: extraction read their slew up to 1.45 times the
+# global route's estimate (246 to 358 ps at u_load.a_in_data[111]_reg/D).
+set slew_margin 40
 # Most hold repair is on the scan paths, which are stitched by location and
 # so are short wherever the tree's skew runs against them.
 set hold_buffer_percent 30
