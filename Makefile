@@ -385,9 +385,13 @@ cell-report:
 # Staggered shift simulation of both final netlists through every chain, at
 # zero delay and with SDF at SS and FF; the lane alone runs as lane 0's group
 SHIFT_SIM_OUT := $(BUILD)/shift_sim
+SHIFT_SIM_HANDOFF := $(HANDOFF)/shift_sim
 .PHONY: shift-sim-lane
 shift-sim: $(lane_finish) $(lane_views) $(top_finish)
-	scripts/shift_sim.sh --out $(SHIFT_SIM_OUT) --jobs 3
+	@status=0; \
+	scripts/shift_sim.sh --lane-only --out $(BUILD)/shift_sim_lane --handoff $(SHIFT_SIM_HANDOFF) --jobs 3 || status=1; \
+	scripts/shift_sim.sh --out $(SHIFT_SIM_OUT) --handoff $(SHIFT_SIM_HANDOFF) --jobs 3 || status=1; \
+	exit $$status
 
 shift-sim-lane: $(lane_finish) $(lane_views)
 	scripts/shift_sim.sh --lane-only --out $(BUILD)/shift_sim_lane --jobs 3

@@ -17,6 +17,14 @@ LIBERTY = ["asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz", "asap7sc7p5t_OA_RVT_TT_nl
            "asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib"]
 ORIGIN = {1: "load", 2: "capture", 3: "unload"}
 LIBERTY_CACHE = {}
+STEPS = ["prepare", "models", "compile", "simulate"]
+
+# The only lines that Icarus may print while compiling the kit's models
+COMPILER_LINES = [
+    re.compile(r"\S+: warning: Timing checks are not supported\.( Delayed reference and data signals become copies"
+               r" of the original reference and data signals\.)?$"),
+    re.compile(r"\S+: sorry: ifnone with an edge-sensitive path is not supported\.$"),
+]
 
 
 def liberty():
@@ -243,6 +251,22 @@ def read_probes(path, design):
     return probes, values
 
 
+# Exit status of each tool step, one "step NAME exit N" line each
+def read_steps(path, failures):
+    steps = {}
+    if not path or not os.path.isfile(path):
+        failures.append("step record %s not found" % path)
+        return steps
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"step (\w+) exit (\d+)$", line.strip())
+            if not found:
+                failures.append("step record %s: cannot read line %r" % (path, line.rstrip()))
+                continue
+            steps[found.group(1)] = int(found.group(2))
+    return steps
+
+
 def bit_text(value):
     return "x" if value == X else str(value)
 
@@ -324,6 +348,143 @@ def check_pulses(model, stream, pulses, capture):
                     problems.append("chain %d (group %d), frame %d: pulses in slots %s, expected %s"
                                     % (index, group, frame, got or "none", expected or "none"))
     return problems, counts, arrivals
+
+
+# The cell a flop's clock comes through: the first one up the clock net that
+# is neither a buffer, an inverter nor a functional clock gate
+def clock_source_cell(design, model, number):
+    net = design.cells[number]["pins"].get("CLK")
+    for step in range(1000):
+        driver = design.driver.get(net)
+        if driver is None or driver[0] is None:
+            return "port %s" % (driver[1] if driver else design.net_names[net])
+        cell = design.cells[driver[0]]
+        if cell["kind"] == "clock_gate" and driver[0] not in model.roots:
+            net = cell["pins"]["CLK"]
+            continue
+        buffer = model.buffer(driver[0])
+        if buffer is None:
+            return cell["name"]
+        net = cell["pins"][buffer[0]]
+    return "a clock net too deep to follow"
+
+
+# Stages lost along one chain in the load. A flop that holds the value the
+# model puts one place earlier has been passed a bit by a hold race ahead of
+# it. Each loss is placed between the last flop that only the smaller lag
+# explains and the first that only the larger one does.
+def lost_stages(chain, loaded, simulated):
+    flops = chain["flops"]
+
+    def lagged(position, lag):
+        source = position - lag
+        if source < 0 or loaded[flops[source]] == X:
+            return X
+        value = loaded[flops[source]]
+        for step in range(source + 1, position + 1):
+            value ^= 1 ^ chain["parity"][step]
+        return value
+
+    losses = []
+    lag = 0
+    since = 0
+    for position, number in enumerate(flops):
+        if simulated[number] == X or lagged(position, lag) in (X, simulated[number]):
+            continue
+        ahead = range(position, min(len(flops), position + 8))
+        options = [new for new in range(lag + 1, lag + 9)
+                   if all(lagged(later, new) in (X, simulated[flops[later]]) for later in ahead)]
+        if not options:
+            losses.append((None, position, lag))
+            break
+        new = options[0]
+        last = since
+        for earlier in range(since, position):
+            value = simulated[flops[earlier]]
+            if lagged(earlier, lag) == value and lagged(earlier, new) != value:
+                last = earlier
+        losses.append((last, position, new))
+        lag = new
+        since = position
+    return losses
+
+
+# Scan flops whose value reaches a flop's D or SI through logic
+def source_flops(design, number):
+    found = set()
+    pins = design.cells[number]["pins"]
+    stack = [pins[pin] for pin in ("D", "SI") if pin in pins]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = design.driver.get(net)
+        if driver is None or driver[0] is None:
+            continue
+        cell = design.cells[driver[0]]
+        if cell["kind"] == "scan_flop":
+            found.add(driver[0])
+        elif cell["kind"] == "logic":
+            outputs = design.output_pins(cell)
+            stack += [other for pin, other in cell["pins"].items() if pin not in outputs]
+    return found
+
+
+# Where each failing chain goes wrong: every stage lost in the load, with the
+# clock source of the flops on either side, and whether a wrong capture
+# follows from flops that were already wrong after the load
+def diagnose(design, model, stream, before, values, loaded, wrong_load, wrong_capture):
+    lines = ["Diagnosis", ""]
+    names = design.cells
+    simulated = {number: values["before"][(number, "QN")][0] for number in design.cells_of("scan_flop")}
+    after = {number: values["after"][(number, "QN")][0] for number in design.cells_of("scan_flop")}
+    chain_of = {}
+    for chain in model.chains:
+        for position, number in enumerate(chain["flops"]):
+            chain_of[number] = (chain["index"], position)
+    for chain in model.chains:
+        if not any(chain_of[number][0] == chain["index"] for number in wrong_load):
+            continue
+        for last, position, lag in lost_stages(chain, loaded, simulated):
+            if last is None:
+                lines.append("chain %d: from position %d (%s) the load follows no lag of up to 8 stages"
+                             % (chain["index"], position, names[chain["flops"][position]]["name"]))
+                continue
+            window = chain["flops"][last:position + 1]
+            sources = [clock_source_cell(design, model, number) for number in window]
+            changes = ["%s (position %d, clock through %s) -> %s (position %d, clock through %s)"
+                       % (names[window[step - 1]]["name"], last + step - 1, sources[step - 1],
+                          names[window[step]]["name"], last + step, sources[step])
+                       for step in range(1, len(window)) if sources[step] != sources[step - 1]]
+            lines.append("chain %d: a stage lost between positions %d and %d, %d lost from there%s"
+                         % (chain["index"], last, position, lag, "" if changes else
+                            ", clock through %s on both sides" % sources[0]))
+            for change in changes:
+                lines.append("  at " + change)
+
+    recaptured = Capture(model, stream, before)(simulated)
+    inherited = {}
+    own = []
+    for number in wrong_capture:
+        if recaptured[number] != after[number]:
+            own.append(number)
+            continue
+        chains = sorted(set(chain_of[source][0] for source in source_flops(design, number) if source in wrong_load))
+        index = chain_of[number][0]
+        inherited.setdefault(index, [0, set()])
+        inherited[index][0] += 1
+        inherited[index][1].update(chains)
+    for index, (count, chains) in sorted(inherited.items()):
+        lines.append("chain %d: %d wrong captures, each taken from flops that were wrong after the load (%s)"
+                     % (index, count, "in chain%s %s" % ("s" if len(chains) > 1 else "", ", ".join(str(chain) for chain in chains))
+                        if chains else "no such flop found in its inputs"))
+    lines.append("Wrong captures not explained by the simulated load: %d" % len(own))
+    for number in own[:40]:
+        lines.append("  %s (chain %d position %d)" % ((names[number]["name"],) + chain_of[number]))
+    lines.append("")
+    return lines
 
 
 def check(options):
@@ -466,35 +627,80 @@ def check(options):
         log.append("Chain lengths %d to %d, %d flops in all" % (min(lengths), max(lengths), sum(lengths)))
     log.append("")
 
+    # Tool steps and their logs. Every line of the compiler's and the
+    # simulator's output must be one that is known here, so that a message
+    # nobody has read cannot pass.
+    steps = read_steps(options.steps, failures)
+    for step in STEPS:
+        if step not in steps:
+            failures.append("step %s did not run" % step)
+        elif steps[step] == 124 and step == "simulate":
+            failures.append("simulation timed out")
+        elif steps[step] != 0:
+            failures.append("step %s exited with %d" % (step, steps[step]))
+    log.append("Steps: %s" % ", ".join("%s %s" % (step, steps.get(step, "missing")) for step in STEPS))
+    unparsed = []
+    if not os.path.isfile(options.compile_log):
+        failures.append("compiler log %s not found" % options.compile_log)
+    else:
+        with open(options.compile_log) as handle:
+            for line in handle:
+                if line.strip() and not any(pattern.match(line.rstrip("\n")) for pattern in COMPILER_LINES):
+                    unparsed.append("compiler: " + line.strip())
+
     # SDF annotation. Icarus cannot match a path from an input tied to a
     # constant, which is harmless, and every other complaint fails the run.
-    if options.sdf:
-        if not os.path.isfile(options.sim_log):
-            failures.append("simulator log %s not found" % options.sim_log)
-        else:
-            by_path = {}
-            for number, cell in enumerate(design.cells):
-                if cell["local"] is not None:
-                    by_path[design.verilog_path(cell, "shift_tb.dut").replace("\\", "").strip()] = number
-            tied = 0
-            complaints = []
-            with open(options.sim_log) as handle:
-                for line in handle:
-                    if "SDF" not in line or not re.search(r"SDF (ERROR|WARNING)", line):
+    by_path = {}
+    for number, cell in enumerate(design.cells):
+        if cell["local"] is not None:
+            by_path[design.verilog_path(cell, "shift_tb.dut").replace("\\", "").strip()] = number
+    tied = 0
+    complaints = []
+    finished_at = None
+    if not os.path.isfile(options.sim_log):
+        failures.append("simulator log %s not found" % options.sim_log)
+    else:
+        with open(options.sim_log) as handle:
+            for line in handle:
+                line = line.rstrip("\n")
+                if not line.strip():
+                    continue
+                if re.match(r"\S+: \$finish called at \d+ \(1ps\)$", line):
+                    finished_at = line
+                    continue
+                if not re.match(r"SDF (ERROR|WARNING): ", line):
+                    unparsed.append("simulator: " + line.strip())
+                    continue
+                found = re.search(r"Unable to match ModPath (\w+) -> \w+ in (\S+)$", line)
+                if options.sdf and found and found.group(2) in by_path:
+                    net = design.cells[by_path[found.group(2)]]["pins"].get(found.group(1))
+                    if net is not None and model.static[net] != X:
+                        tied += 1
                         continue
-                    found = re.search(r"Unable to match ModPath (\w+) -> \w+ in (\S+)", line)
-                    if found and found.group(2) in by_path:
-                        net = design.cells[by_path[found.group(2)]]["pins"].get(found.group(1))
-                        if net is not None and model.static[net] != X:
-                            tied += 1
-                            continue
-                    complaints.append(line.strip())
-            log.append("SDF annotation: %d complaints, %d of them paths from tied inputs" % (len(complaints) + tied, tied))
-            for complaint in complaints[:options.show]:
-                log.append("  " + complaint)
-            if complaints:
-                failures.append("%d SDF annotation errors" % len(complaints))
-            log.append("")
+                complaints.append(line.strip())
+    if finished_at is None and os.path.isfile(options.sim_log):
+        failures.append("the simulator did not reach the bench's $finish")
+    for path in options.sdf_file:
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            failures.append("SDF %s missing or empty" % path)
+            continue
+        with open(path) as handle:
+            if "(CELL" not in handle.read(1 << 16):
+                failures.append("SDF %s holds no cell" % path)
+    if options.sdf and not options.sdf_file:
+        failures.append("an SDF run names no SDF file")
+    log.append("SDF files: %s" % (", ".join(options.sdf_file) if options.sdf_file else "none (zero delay)"))
+    log.append("SDF annotation: %d complaints, %d of them paths from tied inputs" % (len(complaints) + tied, tied))
+    for complaint in complaints[:options.show]:
+        log.append("  " + complaint)
+    if complaints:
+        failures.append("%d SDF annotation errors" % len(complaints))
+    log.append("Unparsed compiler and simulator lines: %d" % len(unparsed))
+    for line in unparsed[:options.show]:
+        log.append("  " + line)
+    if unparsed:
+        failures.append("%d unparsed compiler or simulator lines" % len(unparsed))
+    log.append("")
 
     # Group clocks
     pulse_problems, pulse_counts, arrivals = check_pulses(model, stream, pulses, capture)
@@ -539,7 +745,7 @@ def check(options):
         for key in totals:
             totals[key] += count[key]
         broken = not chain["flops"] or chain["end"] is None
-        result = "FAIL" if count["mismatch"] or broken or count[2] == 0 or count[3] == 0 else "PASS"
+        result = "FAIL" if count["mismatch"] or broken or 0 in (count[1], count[2], count[3]) else "PASS"
         log.append("%-6d %-6d %-7d %-6d %-8d %-7d %-8d %-10d %s" % (index, model.group_of[index], len(chain["flops"]),
                                                                    count[1], count[2], count[3], count["unknown"],
                                                                    count["mismatch"], result))
@@ -589,6 +795,8 @@ def check(options):
         if wrong_load or wrong_capture:
             failures.append("%d chain flops wrong after the load, %d after the capture" % (len(wrong_load), len(wrong_capture)))
         log.append("")
+        if wrong_load or wrong_capture:
+            log += diagnose(design, model, stream, before, values, loaded, wrong_load, wrong_capture)
 
     # Patterns
     log.append("Patterns: scan_in per chain, frame 1 first, as hex of 4 frames a digit (frame %d is the capture)"
@@ -616,6 +824,83 @@ def check(options):
     print("shift_sim: %s, %d chains, %d bits compared, %d mismatches, log %s"
           % (verdict, len(chains), compared, len(mismatches), options.log))
     return 1 if failures else 0
+
+
+RESULT_HEADER = re.compile(r"chain\s+group\s+length\s+load\s+capture\s+unload\s+unknown\s+mismatch\s+result$")
+RESULT_ROW = re.compile(r"(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(PASS|FAIL)$")
+HANDOFF_RUNS = {"zero_delay": "zero delay", "sdf_SS": "SDF at SS", "sdf_FF": "SDF at FF"}
+
+
+# One run's log as the hand-off needs it: its run line, verdict and a result
+# row for every chain with load, capture and unload bits compared
+def read_run_log(name, path, problems):
+    if not os.path.isfile(path):
+        problems.append("run %s: log %s not found" % (name, path))
+        return None
+    lines = open(path).read().split("\n")
+    run = [line[14:] for line in lines if line.startswith("run           ")]
+    if len(run) != 1 or not run[0].startswith(HANDOFF_RUNS.get(name, "?")):
+        problems.append("run %s: its log does not say it is the %s run" % (name, HANDOFF_RUNS.get(name, name)))
+    if not any(re.match(r"RUN (PASS|FAIL) ", line) for line in lines):
+        problems.append("run %s: no verdict in its log" % name)
+    if not any(re.match(r"Bits compared \d+ \(load \d+, capture \d+, unload \d+\)", line) for line in lines):
+        problems.append("run %s: no bit count in its log" % name)
+    headers = [number for number, line in enumerate(lines) if RESULT_HEADER.match(line.strip())]
+    if len(headers) != 1:
+        problems.append("run %s: %d tables of results per chain, expected one" % (name, len(headers)))
+        return None
+    rows = {}
+    for line in lines[headers[0] + 1:]:
+        if not line.strip():
+            break
+        found = RESULT_ROW.match(line.strip())
+        if not found:
+            problems.append("run %s: unparsed line in the table of chains: %r" % (name, line))
+            continue
+        index = int(found.group(1))
+        if index in rows:
+            problems.append("run %s: chain %d listed twice" % (name, index))
+        rows[index] = [int(value) for value in found.groups()[:8]] + [found.group(9)]
+    if sorted(rows) != list(range(len(rows))) or not rows:
+        problems.append("run %s: the %d chains listed are not numbered from 0 without a gap" % (name, len(rows)))
+    for index, row in sorted(rows.items()):
+        for column, part in ((3, "load"), (4, "capture"), (5, "unload")):
+            if row[column] == 0:
+                problems.append("run %s: chain %d has no %s bits compared" % (name, index, part))
+    return rows
+
+
+def handoff(options):
+    problems = []
+    runs = dict(item.split("=", 1) for item in options.run_log)
+    tables = {}
+    for name in HANDOFF_RUNS:
+        if name not in runs:
+            problems.append("no %s run" % HANDOFF_RUNS[name])
+            continue
+        tables[name] = read_run_log(name, runs[name], problems)
+    counts = set(len(rows) for rows in tables.values() if rows)
+    if len(counts) > 1:
+        problems.append("the runs list different numbers of chains: %s" % sorted(counts))
+    summary = open(options.summary).read() if os.path.isfile(options.summary) else ""
+    if not summary.rstrip().endswith(("SHIFT SIM PASS", "SHIFT SIM FAIL")):
+        problems.append("summary %s has no verdict" % options.summary)
+    chains = counts.pop() if len(counts) == 1 else 0
+    lines = ["Hand-off log of the staggered scan shift simulation of %s (generated by scripts/shift_sim.sh)" % options.level,
+             ""]
+    if problems:
+        lines += ["FAIL hand-off: " + problem for problem in problems]
+    else:
+        lines.append("Runs: %s. Each lists all %d chains with the bits compared in the load, the capture and the unload."
+                     % (", ".join(HANDOFF_RUNS[name] for name in tables), chains))
+    with open(options.log, "w") as handle:
+        handle.write("\n".join(lines) + "\n\n" + summary.rstrip() + "\n")
+        if problems:
+            handle.write("SHIFT SIM FAIL (hand-off check)\n")
+    for problem in problems:
+        print("shift_sim: FAIL hand-off: %s" % problem)
+    print("shift_sim: hand-off log %s" % options.log)
+    return 1 if problems else 0
 
 
 def replace_pins(text, cell, name, changes):
@@ -710,7 +995,7 @@ def break_netlist(options):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=["prepare", "check", "break"])
+    parser.add_argument("step", choices=["prepare", "check", "break", "handoff"])
     parser.add_argument("--top", default="", help="empty for the lane alone")
     parser.add_argument("--lane", required=True)
     parser.add_argument("--reference-top")
@@ -727,8 +1012,14 @@ def main():
     parser.add_argument("--run", dest="mode", default="")
     parser.add_argument("--sdf", action="store_true", help="the run is back-annotated")
     parser.add_argument("--sim-log", default="")
+    parser.add_argument("--compile-log", default="")
+    parser.add_argument("--steps", default="")
+    parser.add_argument("--sdf-file", action="append", default=[], help="SDF annotated in the run")
     parser.add_argument("--show", type=int, default=40)
     parser.add_argument("--mode", dest="break_mode", choices=["chain", "stagger", "lockup", "no-lockup"])
+    parser.add_argument("--level", default="")
+    parser.add_argument("--summary", default="")
+    parser.add_argument("--run-log", action="append", default=[], help="NAME=PATH of one run's log")
     options = parser.parse_args()
     if options.reference_top is None:
         options.reference_top = options.top
@@ -740,6 +1031,8 @@ def main():
         if options.step == "break":
             options.mode = options.break_mode
             return break_netlist(options)
+        if options.step == "handoff":
+            return handoff(options)
         return check(options)
     except NetlistError as error:
         print("shift_sim: FAIL %s" % error)
