@@ -80,7 +80,10 @@ first review and SR rows from the second.
        asynchronous-clear flops and kept out of the chains, and that force
        ``tready``, ``tvalid`` and ``reg_ack`` low at once. Minimum reset
        lengths stated in the interface.
-     - ``reset`` run
+     - ``reset`` run: each reset alone in mid-traffic, both resets at their
+       minimum lengths at power-on and from a running state, resets stepped
+       over every cycle of a register transfer, and an access in the first
+       cycle after each reset
    * - DR-7
      - After a capture at time C on phase 0, each group's mux is switched back
        to its own phase. A switch in [C + 4, C + 10) ns gives some group an

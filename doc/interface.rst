@@ -142,7 +142,8 @@ domain are reached through a handshake between the clocks and answer within
 sixteen ``reg_clk`` cycles (six at the clocks' nominal periods). A read of a
 write-only register returns 0. Only ``reg_addr[7:2]`` is decoded.
 An address that is not listed reads 0 and ignores writes, and its transfer
-completes like any other.
+completes like any other. A transfer that meets a reset completes as the
+section *Resets* describes.
 
 Register map
 ------------
@@ -230,14 +231,18 @@ Resets
 ------
 
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous at the pins. Either domain
-may be reset alone, and both clocks must run during a reset.
+may be reset alone, and both clocks must run during a reset. At power-up both
+resets must be low together, and the minimum times below then hold from any
+starting state.
 
-=================  =======================  ===========================================
+=================  =======================  ============================================
 reset              minimum low time         while low
-=================  =======================  ===========================================
-``core_rst_n``     16 ``core_clk`` cycles   ``s_axis_*_tready`` and ``m_axis_tvalid`` are 0
+=================  =======================  ============================================
+``core_rst_n``     16 ``core_clk`` cycles   ``s_axis_*_tready`` and ``m_axis_tvalid``
+                                            are 0, and a core register gives no
+                                            ``reg_ack``
 ``reg_rst_n``      4 ``reg_clk`` cycles     ``reg_ack`` and ``reg_rdata`` are 0
-=================  =======================  ===========================================
+=================  =======================  ============================================
 
 The handshake outputs fall as soon as the reset pin falls, before any clock
 edge, so no beat and no transfer completes while a reset is asserted. Each
@@ -245,15 +250,35 @@ reset leaves its domain's outputs low until its second clock edge after the
 pin rises, and transfers are taken from then on.
 
 A core reset empties the tile queue, clears the status flags (``HALTED``
-too) and counters, and drops every tile in flight. A core-register read that
-spans a core reset returns either the value before the reset or the value
-after it. The register domain keeps its staging
-registers. A register transfer to a core register that is pending, or
-arrives, while the core domain is in reset is held and completes after the
-core reset ends. A write that was in progress when ``core_rst_n`` fell is
-either carried out once after the reset, or was carried out before it and
-cleared by it. Software that resets the core domain alone therefore repeats
-the writes it made during the reset's last few ``reg_clk`` cycles.
+too) and counters, and drops every tile in flight. The register domain keeps
+its staging registers. A transfer to a core register that is pending, or
+arrives, while the core domain is in reset is held, and its access is made
+once the core domain is out of reset. What the host sees of a core-register
+transfer that meets a core reset depends only on whether the transfer had
+completed when ``core_rst_n`` fell.
+
+=====================  ==========================  =========================================
+transfer at the fall   a read returns              a write
+=====================  ==========================  =========================================
+completed              the value before the reset  was carried out, and the reset clears it
+not completed          the value after the reset   is carried out exactly once, after the
+                                                   reset
+=====================  ==========================  =========================================
+
+A transfer that had not completed completes within six ``reg_clk`` cycles
+after ``core_rst_n`` rises, at the clocks' nominal periods. For example, a
+read of ``QUEUE_LEVEL`` with two descriptors queued returns 2 if it completed
+before the fall and 0 otherwise, and a push still pending at the fall leaves
+one descriptor in the queue after the reset. Software that resets the core
+domain alone must therefore not repeat a write that was still pending when
+it lowered ``core_rst_n``.
+
+One case falls outside the table. ``reg_ack`` and ``reg_rdata`` are forced to
+0 without a clock, so a reset pin that falls inside the setup and hold window
+of the ``reg_clk`` edge that completes a read can leave the host with
+``reg_ack`` at 1 and only part of ``reg_rdata``. A read that completes on the
+``reg_clk`` edge nearest the fall of either reset must be discarded and
+repeated.
 
 A register reset clears the staging registers. The core domain keeps its
 state and tiles continue. A write to a core register that was in progress

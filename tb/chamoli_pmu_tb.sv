@@ -909,6 +909,31 @@ module chamoli_pmu_tb;
             @(posedge reg_clk);
     endtask
 
+    // Power-on with both resets at their minimum lengths, then a read of
+    // each domain in the first reg_clk cycle after the register reset ends
+    task automatic power_on_minimum();
+        logic [31:0] value;
+        bit completed;
+        real fall_ns;
+        #0.2;
+        fall_ns = $realtime;
+        core_rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        #0.5;
+        monitors_on = 1'b1;
+        #(CORE_RESET_CYCLES * core_period - 0.5);
+        core_reset_rise();
+        if ($realtime < fall_ns + REG_RESET_CYCLES * reg_period)
+            #(fall_ns + REG_RESET_CYCLES * reg_period - $realtime);
+        reg_reset_rise();
+        reg_transfer(1'b0, ADDR_ID, 32'h0, value, completed, 1'b0, 1'b1);
+        if (!completed || value != ID_VALUE)
+            fail($sformatf("ID read right after the power-on reset: completed %0d, value %08h", completed, value));
+        reg_transfer(1'b0, ADDR_STATUS, 32'h0, value, completed, 1'b0, 1'b1);
+        if (!completed || value != 32'h0)
+            fail($sformatf("STATUS read right after the power-on reset: completed %0d, value %08h", completed, value));
+    endtask
+
     task automatic core_cycles(input int count);
         repeat (count)
             @(posedge core_clk);
@@ -1032,7 +1057,10 @@ module chamoli_pmu_tb;
         join_none
 
         $display("run %s seed %0d core_clk %0.3f ns reg_clk phase %0.3f ns", test_name, seed, core_period, reg_phase);
-        power_on_reset();
+        if (test_name == "reset")
+            power_on_minimum();
+        else
+            power_on_reset();
         case (test_name)
             "workload":  run_workload();
             "intersect": run_intersect();

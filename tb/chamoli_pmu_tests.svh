@@ -100,6 +100,25 @@ function automatic tile_c distinct_tile();
     return t;
 endfunction
 
+// Full lists sent as A's first 15 skip intervals, all of B, then the rest of
+// A. The middle boundary (rank 60) is B[45], and its search settles only in
+// the sixth compare, on the upper candidate, where A[15] must lose the final
+// pick to B[45]. Taking A[15] instead would move 15 skip intervals of B into
+// lane 1 and overflow it.
+function automatic tile_c late_settle_tile(int op);
+    tile_c t = new(op, MAX_LEN, MAX_LEN);
+    label_queue_t labels;
+    for (int k = 0; k < 480; k++)
+        labels.push_back(0);
+    for (int k = 0; k < MAX_LEN; k++)
+        labels.push_back(1);
+    for (int k = 480; k < MAX_LEN; k++)
+        labels.push_back(0);
+    t.place(labels, 64, 0);
+    t.finish();
+    return t;
+endfunction
+
 task automatic run_lopsided();
     tile_c tiles [$];
     tile_c wide [$];
@@ -126,6 +145,13 @@ task automatic run_lopsided();
             fail($sformatf("tile %0d: drain paused %0d times inside the packet with m_axis_tready high, at most 3 lane changes allowed",
                            wide[i].serial, wide[i].out_gap_runs));
     end
+
+    // Middle boundary settled in the last compare
+    wide.delete();
+    wide.push_back(late_settle_tile(OP_OR));
+    wide.push_back(late_settle_tile(OP_AND));
+    run_tiles(wide);
+    wait_results();
 
     check_idle_registers(32'h0, "after the lopsided tiles");
 endtask
@@ -1095,16 +1121,211 @@ task automatic reset_both(input int trial);
     check_idle_registers(32'h0, $sformatf("after both resets, trial %0d", trial));
 endtask
 
+// Core state that a transfer can tell apart from the reset state: kind 0
+// queues two descriptors (QUEUE_LEVEL 2), kind 1 sets BAD_DESC, kind 2
+// leaves the queue empty for a push
+task automatic stage_core_state(input int kind);
+    if (kind == 0) begin
+        push_descriptor(OP_AND, 10, 10);
+        push_descriptor(OP_AND, 10, 10);
+    end else if (kind == 1) begin
+        push_descriptor(3, 10, 10, 1'b0);
+    end
+endtask
+
+function automatic logic [7:0] staged_address(int kind);
+    return kind == 0 ? ADDR_QUEUE_LEVEL : kind == 1 ? ADDR_STATUS : ADDR_QUEUE_PUSH;
+endfunction
+
+function automatic logic [31:0] staged_value(int kind);
+    return kind == 0 ? 32'd2 : kind == 1 ? ST_BAD_DESC : 32'd0;
+endfunction
+
+// core_rst_n falls in each core_clk cycle of a core-register transfer, at
+// the minimum length. A transfer that completed before the fall saw the
+// state before the reset. Any other completes only after the reset, within
+// READ_AFTER_RESET reg_clk cycles of the rise: a read returns the value after
+// the reset and a push is carried out exactly once.
+localparam int READ_AFTER_RESET = 6;
+
+task automatic step_core_reset(input bit write);
+    int cycles;
+    int kind;
+    int span;
+    int before_count = 0;
+    int after_count = 0;
+    real worst = 0.0;
+    real fall_ns;
+    real end_ns;
+    logic [31:0] value;
+    logic [31:0] level;
+    bit completed;
+    bit early;
+    clear_block();
+    reg_write(ADDR_STATUS, ST_STICKY);
+    transfer_cycles(write, cycles);
+    clear_block();
+    span = 5 * cycles + 8;
+    for (int k = 0; k <= span; k++) begin
+        kind = write ? 2 : k % 2;
+        stage_core_state(kind);
+        @(posedge reg_clk);
+        #(drive_skew);
+        fork
+            begin
+                if (write)
+                    descriptor_credit++;
+                reg_transfer(write, staged_address(kind), 32'h0, value, completed, 1'b0, 1'b1);
+            end
+            begin
+                #(core_period * (real'(k) + timing_fraction(0.15, 0.85)));
+                core_reset_fall();
+                fall_ns = core_fall_ns;
+                #(CORE_RESET_CYCLES * core_period);
+                core_reset_rise();
+            end
+        join
+        end_ns = transfer_end_ns;
+        early = completed && end_ns < fall_ns;
+        if (!completed) begin
+            fail($sformatf("core reset %0d core_clk cycles into a transfer to %02h: never completed", k,
+                           staged_address(kind)));
+        end else if (early) begin
+            before_count++;
+            if (!write && value != staged_value(kind))
+                fail($sformatf("read of %02h completed before a core reset: %08h, expected %08h",
+                               staged_address(kind), value, staged_value(kind)));
+        end else begin
+            after_count++;
+            if (end_ns < core_rise_ns)
+                fail($sformatf("core reset %0d core_clk cycles into a transfer to %02h: completed during the reset",
+                               k, staged_address(kind)));
+            if ((end_ns - core_rise_ns) / reg_period > worst)
+                worst = (end_ns - core_rise_ns) / reg_period;
+            if (end_ns - core_rise_ns > READ_AFTER_RESET * reg_period)
+                fail($sformatf("core reset %0d core_clk cycles into a transfer to %02h: completed %0.1f ns after the reset, more than %0d reg_clk cycles",
+                               k, staged_address(kind), end_ns - core_rise_ns, READ_AFTER_RESET));
+            if (!write && value != 32'h0)
+                fail($sformatf("core reset %0d core_clk cycles into a read of %02h: read %08h, expected the value after the reset, 0",
+                               k, staged_address(kind), value));
+        end
+        if (write) begin
+            reg_read(ADDR_QUEUE_LEVEL, level);
+            if (level != (early ? 32'd0 : 32'd1))
+                fail($sformatf("core reset %0d core_clk cycles into a push that %s: QUEUE_LEVEL %0d, expected %0d",
+                               k, early ? "had completed" : "had not completed", level, early ? 0 : 1));
+            descriptor_credit = int'(level);
+            clear_block();
+        end
+    end
+    $display("core reset stepped over a %s: %0d completed before the reset, %0d after it, the latest %0.2f reg_clk cycles after the rise",
+             write ? "push" : "read", before_count, after_count, worst);
+endtask
+
+// Both resets fall together, at their minimum lengths, in each core_clk
+// cycle of a core-register transfer. The host abandons the transfer unless
+// it completed first, the core state is the reset state, and a read in the
+// first reg_clk cycle after the register reset ends completes normally.
+task automatic step_both_resets(input bit write);
+    int cycles;
+    int kind;
+    int span;
+    real fall_ns;
+    logic [31:0] value;
+    logic [31:0] level;
+    bit completed;
+    bit after_done;
+    clear_block();
+    transfer_cycles(write, cycles);
+    clear_block();
+    span = 5 * cycles + 8;
+    for (int k = 0; k <= span; k++) begin
+        kind = write ? 2 : k % 2;
+        stage_core_state(kind);
+        reg_write(ADDR_TILE_LEN_A, 32'(k + 1));
+        @(posedge reg_clk);
+        #(drive_skew);
+        fork
+            begin
+                if (write)
+                    descriptor_credit++;
+                reg_transfer(write, staged_address(kind), 32'h0, value, completed, 1'b0, 1'b1);
+            end
+            begin
+                #(core_period * (real'(k) + timing_fraction(0.15, 0.85)));
+                clear_of_edges();
+                fall_ns = $realtime;
+                core_reset_fall();
+                reg_reset_fall();
+                fork
+                    begin
+                        #(CORE_RESET_CYCLES * core_period);
+                        core_reset_rise();
+                    end
+                    begin
+                        #(REG_RESET_CYCLES * reg_period);
+                        reg_reset_rise();
+                    end
+                join
+            end
+        join
+        if (completed && transfer_end_ns > fall_ns)
+            fail($sformatf("both resets %0d core_clk cycles into a transfer to %02h: completed during the resets",
+                           k, staged_address(kind)));
+        if (completed && !write && value != staged_value(kind))
+            fail($sformatf("read of %02h completed before both resets: %08h, expected %08h",
+                           staged_address(kind), value, staged_value(kind)));
+        reg_transfer(1'b0, ADDR_QUEUE_LEVEL, 32'h0, level, after_done, 1'b0, 1'b1);
+        if (!after_done || level != 32'h0)
+            fail($sformatf("both resets %0d core_clk cycles into a transfer to %02h: first read after them completed %0d, QUEUE_LEVEL %0d",
+                           k, staged_address(kind), after_done, level));
+        reg_expect(ADDR_TILE_LEN_A, 32'h0, "TILE_LEN_A after both resets");
+        reg_expect(ADDR_STATUS, 32'h0, "STATUS after both resets");
+        descriptor_credit = 0;
+    end
+endtask
+
+// Core resets while lanes load with gaps on both inputs and back-pressure on
+// the output, each followed by a good tile
+task automatic reset_core_in_gapped_tile();
+    tile_c tiles [$];
+    for (int point = 0; point < 3; point++) begin
+        gap_pct = '{20 * point, 50 - 20 * point};
+        ready_pct = 60;
+        tiles.delete();
+        tiles.push_back(random_tile(OP_AND, MAX_LEN, MAX_LEN, 40));
+        run_tiles(tiles);
+        core_cycles(300 + 350 * point);
+        inside_core_cycle();
+        core_reset_fall();
+        #(CORE_RESET_CYCLES * core_period);
+        core_reset_rise();
+        gap_pct = '{0, 0};
+        ready_pct = 100;
+        core_cycles(4);
+        tiles.delete();
+        tiles.push_back(random_tile(data_range(0, 2), data_range(100, MAX_LEN), data_range(100, MAX_LEN), 40));
+        run_tiles(tiles);
+        wait_results();
+        check_idle_registers(32'h0, $sformatf("after a core reset %0d cycles into a gapped tile", 300 + 350 * point));
+    end
+endtask
+
 task automatic run_reset();
     tile_c tiles [$];
     reset_core_mid_traffic();
     reset_core_in_tile();
+    reset_core_in_gapped_tile();
     reset_core_access_after();
     reset_reg_mid_traffic();
     sweep_core_reset(1'b1);
     sweep_core_reset(1'b0);
     sweep_reg_reset(1'b1);
     sweep_reg_reset(1'b0);
+    step_core_reset(1'b0);
+    step_core_reset(1'b1);
+    step_both_resets(1'b0);
+    step_both_resets(1'b1);
     for (int trial = 0; trial < 3; trial++)
         reset_both(trial);
     for (int i = 0; i < 2; i++)
