@@ -367,6 +367,52 @@ within 12 ps of the latest. The same buffers serve mission mode and test,
 because they sit after the muxes. The ``reg_clk`` tree also carries group 0
 in test, and it is aligned with the ``core_clk`` tree in the same way.
 
+Scan enable timing
+------------------
+
+``scan_en`` runs from its pin straight to every scan flop's SE pin and every
+clock gate's test enable, in the top and behind each lane's ``scan_en`` pin,
+and it also holds the SRAM enables off through their test guards. Only
+``test_clkgen`` retimes it, into ``frame_shift`` and the five gate enables on
+the falling ``test_clk`` edge of slot 4, and that decides the pulses of the
+next frame. The scan flops see a change as soon as it arrives, so it must
+come after group 4's last pulse and be everywhere before the next frame's
+first one.
+
+The tester therefore changes ``scan_en`` only in slot 4, from shift to capture
+and back, 0.5 ns after the slot's rising ``test_clk`` edge, as the shift
+simulation does. In times from the start of the frame at the ``test_clk`` pin,
+with the change at 8.5 ns, the limits are these.
+
+=====================================  ==============================  =================================
+endpoint                               latest arrival                  earliest arrival
+=====================================  ==============================  =================================
+``frame_shift`` and the gate enables   9.0 ns, the falling edge        none
+SE pins, clock gates and SRAM guards   10.0 ns plus the group clock's  group 4: 8.0 ns plus its insertion
+                                       insertion delay                 delay; groups 0 to 3: 6.0 ns plus
+                                                                       theirs at the latest
+=====================================  ==============================  =================================
+
+A group clock reaches its flops through the ``test_clk`` tree, the group gate,
+the clock mux and the group's own tree, while ``scan_en`` comes straight from
+its pin. That insertion delay adds to the 1.5 ns up to the next frame, but it
+also lets a short ``scan_en`` path reach a lane 3 flop before that flop's slot
+4 edge. The path to every group 4 SE pin must therefore be longer than the
+group's insertion delay less 0.5 ns.
+
+Sign-off times ``scan_en`` in ``capture`` at both levels, with the test
+clocks' 300 ps of setup uncertainty. ``shift`` keeps it at 1, because with it
+free the functional paths between the staggered groups would be timed across
+2 ns offsets that never carry data in shift. In capture every group has the
+same phase, so freeing ``scan_en`` adds only the chain paths, which shift
+times anyway. The top counts from ``test_clk`` as in the table. The lane has
+no ``test_clk`` and gets a budget against its own clock. The change reaches
+its pin at most 8.7 ns after the frame's edge at its flops, which leaves the
+lane 1.3 ns and the top 0.2 ns for the wire from the west edge, and never
+before that edge. The flow SDCs give ``scan_en`` the same 1.5 ns at the top
+and 1.3 ns in the lane, but against ``core_clk`` with its 30 ps of
+uncertainty, so they leave the path 270 ps more than sign-off does.
+
 Resets
 ------
 
@@ -501,9 +547,14 @@ carries power. About 790 signals pass each side of the centre, namely the two
 load buses and the drain's return bus of 263 each. A 40 um band holds about
 830 M4 and 620 M6 tracks. The buses take a little over half of them and leave
 the rest for the band's logic and the power straps, which is why the band
-needs about 40 um of height. Its cell area (about 14,000 cells, near
-2,100 um2, and 722 um2 of skip macros) is small beside that, and routing
-rather than utilization sets the band.
+needs about 40 um of height. Its cell area is small beside that, and routing
+rather than utilization sets the band. The band's logic synthesizes to 30,137
+cells of 5,440 um2 with 10,067 flops, beside 722 um2 of skip macros. That is
+more than twice the estimate of about 14,000 cells that this plan started
+from, because the estimate left out the per-lane taps. The distributor keeps a
+main and a spare register of each load bus for every lane, and the drain one
+of the result bus, which comes to about 6,300 scan flops and their clock gates
+and multiplexers.
 
 ==========  ============  ==================================================
 figure      value         derivation

@@ -130,6 +130,12 @@ name = ["core_clk", "reg_clk", "test_clk", "core_rst_n", "reg_rst_n"]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [0.5, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.1]

@@ -62,6 +62,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [0.0, 8.7]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.6]

@@ -36,9 +36,6 @@ set_sense -type clock -stop_propagation -clocks [get_clocks test_clk] \
 # test_mode is static and 1 in scan test: the clock muxes pass the group clocks
 # and the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is 0 through every capture frame, so scan flops take their functional
-# data and clock gates follow their own enables.
-set_case_analysis 0 [get_ports scan_en]
 # With test_mode at 1 the clock muxes ignore core_clk and reg_clk, so both pins
 # are held to keep them out of the analysis.
 set_case_analysis 0 [get_ports {core_clk reg_clk}]
@@ -75,7 +72,7 @@ set functional_outputs [get_ports {
 }]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $functional_inputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
-    [get_ports {scan_in* core_clk reg_clk test_clk}]
+    [get_ports {scan_in* scan_en core_clk reg_clk test_clk}]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -116,3 +113,21 @@ set_output_delay {*}$outside -min 0 $functional_outputs
 set outside [at_mean_arrival test_clk]
 set_output_delay {*}$outside -max 1000 [get_ports test_frame]
 set_output_delay {*}$outside -min 0 [get_ports test_frame]
+
+# Scan enable
+# scan_en is left free in this mode and timed instead. It falls in slot 4 of
+# the shift frame before a capture and rises in slot 4 of the capture frame,
+# 0.5 ns after that slot's test_clk edge. From there it must reach
+# test_clkgen's frame_shift and gate enable registers by the falling edge
+# 0.5 ns later, and every SE pin, clock gate, SRAM guard and lane pin before
+# the next frame's first pulse. It is timed from test_clk, which the tester
+# changes it on, so the group clocks' insertion delay counts as it does on
+# the die.
+set_input_delay {*}$outside -max 500 [get_ports scan_en]
+set_input_delay {*}$outside -min 500 [get_ports scan_en]
+# Group 4 (u_lane3) pulses in slot 4, 0.5 ns before the change, and must
+# still shift on that pulse, which the default hold check covers. Groups 0 to
+# 3 pulse in slots 0 to 3, 2.5 ns or more before it, so their hold check is
+# moved one test_clk cycle later.
+set_multicycle_path -hold -start 1 -from [get_ports scan_en] \
+    -to [get_clocks {capture_clk0 capture_clk1 capture_clk2 capture_clk3}]

@@ -11,9 +11,6 @@ set_clock_uncertainty -hold 8 [get_clocks capture_clk]
 # test_mode is static and 1 in scan test, which arms the guard that keeps the
 # SRAMs idle while scan_en is high.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is 0 through every capture frame, so scan flops take their functional
-# data and clock gates follow their own enables.
-set_case_analysis 0 [get_ports scan_en]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -38,7 +35,7 @@ set tap_outputs [get_ports {
     lane_idle lane_overflow
 }]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $tap_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk scan_in*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk scan_in* scan_en}]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -66,3 +63,14 @@ set_input_delay {*}$outside -max 6000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 6000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan enable
+# scan_en is left free in this mode and timed instead, because here it falls
+# in the last slot of the shift frame before a capture and rises in the last
+# slot of the capture frame. Each change must reach every SE pin, clock gate
+# and SRAM guard before the next frame's first pulse. The top brings it to the
+# pin at most 8.7 ns after the lane's edge, which leaves the lane 1.3 ns, and
+# never before that edge, because lane 3 must still take its last shift pulse
+# (the top checks that case through this lane's view).
+set_input_delay {*}$outside -max 8700 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
