@@ -297,10 +297,12 @@ group clocks are ``test_clk`` pulses, one per frame: in shift (``scan_en`` =
 1) group ``k`` pulses in slot ``k``, and in capture every group pulses in
 slot 0. ``scan_en`` is sampled once a frame, on the falling ``test_clk``
 edge in slot 4, and the value taken there holds for the whole next frame, so
-a change never adds or drops a group pulse. To go from shift to capture, the
-tester lowers ``scan_en`` after group 4's shift pulse and before that falling
-edge, and from capture to shift at any time after the capture pulse and
-before the same edge.
+a change never adds or drops a group pulse. The tester changes ``scan_en``
+only in slot 4, both ways, 0.5 ns after that slot's rising ``test_clk`` edge:
+it lowers it after group 4's shift pulse to go to capture, and raises it in
+slot 4 of the capture frame to go back to shift. A change earlier in the
+frame would reach the scan flops of groups 0 to 3 inside their hold window,
+and capture mode times it only in slot 4.
 Group 0 is the top's own registers, and group ``k`` + 1 is lane ``k``.
 Scan input of a chain changes after its group's pulse and is sampled at the
 next one, and its scan output is read before its group's next pulse. In test
