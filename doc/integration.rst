@@ -1,155 +1,369 @@
 CHAMOLI-PMU integration notes
 =============================
 
-CHAMOLI-PMU is delivered as one hard block, ``chamoli_pmu``, which contains
-four placements of the hardened partition ``merge_lane``. Ports, registers and
-behaviour are specified in *CHAMOLI-PMU interface*, and the sizes, clocking
-and budgets behind them are derived in *CHAMOLI-PMU plan*. These notes cover
-what the chip needs to place, connect and test the block.
+CHAMOLI-PMU is delivered as one hard block, ``chamoli_pmu``, of 498.96 x
+249.48 um in ASAP7 (``runs/rtl_freeze.rst``). It holds the top's own logic in
+a band along the south edge and four placements of the hardened partition
+``merge_lane`` (``u_lane0`` to ``u_lane3``, 114.588 x 180.63 um each) in a
+row above it, with 26 SRAM macros in all. Ports, registers and behaviour are
+specified in *CHAMOLI-PMU interface*, and the sizes, clocking and budgets
+behind them are derived in *CHAMOLI-PMU plan*. These notes give what the chip
+needs to place, connect, time, power and test the block.
 
-Hand-off views
---------------
-
-``make handoff`` builds the views of both levels from the last routed
-databases and collects them under ``build/handoff/chamoli_pmu/`` and
-``build/handoff/merge_lane/``. Each folder holds the files below, named after
-its level (``LEVEL``).
-
-=====================  ==================================================  ===============================================
-view                   files                                               notes
-=====================  ==================================================  ===============================================
-GDS                    ``LEVEL.gds``                                       the top's GDS contains the four lanes
-LEF                    ``LEVEL.lef``                                       outline, pins and obstructions
-Liberty                ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,          one view per corner
-                       ``LEVEL_fast.lib``
-netlist                ``LEVEL.v``                                         final netlist, scan chains included
-SPEF                   ``LEVEL.spef``                                      ASAP7 has one set of extraction rules
-SDC                    ``func.sdc``, ``shift.sdc``, ``capture.sdc``        one per mode
-IR maps                ``ir/func/``, ``ir/shift/``                         voltage of each supply net, union workload at
-                                                                           1.25 times its power and shift
-shift simulation log   ``shift_sim.log``                                   staggered load, capture and unload of all chains
-scan chains            ``scan_chains.txt``                                 each chain's group, length and flop order
-=====================  ==================================================  ===============================================
-
-The views come from the run recorded last in ``runs/``. Whatever that run
-left open is listed in ``signoff/pending`` with its figure.
+The block is not signed off yet. The section *Sign-off status* at the end
+says what is closed and what is open, and every figure here names the run
+record in ``runs/`` that made it.
 
 Pins
 ----
 
-All stream pins are on the south edge, in the memory hub's order from west to
-east:
+Every signal pin is on the south or the west edge, and the north and east
+edges have none. The pin script reads the memory hub's order from
+``flow/chamoli_pmu/hub_pins.txt``, one port a line, and places each bus in
+ascending bit order at a pitch of four tracks (0.192 um). The south pins are
+M5 and the west pins M4, each 0.24 um long from the die edge. The spans below
+are from the abstract LEF of the routed top (``runs/top_route_first.rst``).
 
-1. ``s_axis_a_*``
-2. ``m_axis_*``
-3. ``core_clk``, ``core_rst_n``
-4. ``s_axis_b_*``
+South edge, west to east:
 
-Within each stream the signals run ``tdata``, ``tkeep``, ``tuser``, ``tlast``,
-``tvalid``, ``tready``, and each bus is in ascending bit order. That is 292
-pins per stream and 878 on the edge. The register port (``reg_*``, 77 pins)
-and the test pins (``test_clk``, ``test_mode``, ``scan_en``, ``scan_in``,
-``scan_out``, ``test_frame``, 136 pins with 66 chains) are on the west edge.
-The north and east edges have no pins. The LEF gives the coordinates.
+=======================  =====  =========  ====================
+ports                    pins   direction  x (um)
+=======================  =====  =========  ====================
+``s_axis_a_tdata``       256    in         165.276 to 214.236
+``s_axis_a_tkeep``       32     in         214.428 to 220.380
+``s_axis_a_tuser``,      4      in, out    220.572 to 221.148
+``tlast``, ``tvalid``,
+``tready``
+``m_axis_tdata``         256    out        221.340 to 270.300
+``m_axis_tkeep``         32     out        270.492 to 276.444
+``m_axis_tuser``,        4      out, in    276.636 to 277.212
+``tlast``, ``tvalid``,
+``tready``
+``core_clk``             1      in         277.404
+``core_rst_n``           1      in         277.596
+``s_axis_b_tdata``       256    in         277.788 to 326.748
+``s_axis_b_tkeep``       32     in         326.940 to 332.892
+``s_axis_b_tuser``,      4      in, out    333.084 to 333.660
+``tlast``, ``tvalid``,
+``tready``
+=======================  =====  =========  ====================
 
-Clocks and resets
------------------
+West edge, south to north:
 
-==============  =====================  ================================================================
-pin             supply                 notes
-==============  =====================  ================================================================
-``core_clk``    1.0 GHz                mission clock, enters at the south centre
-``reg_clk``     200 MHz                asynchronous to ``core_clk``
-``test_clk``    500 MHz                scan only, may be stopped in mission mode
-``core_rst_n``  low for at least 16    asynchronous, both clocks running
-                ``core_clk`` cycles
-``reg_rst_n``   low for at least 4     asynchronous, both clocks running
-                ``reg_clk`` cycles
-``test_mode``   0 in mission mode      static, change it only while both resets are low
-==============  =====================  ================================================================
+=====================================  =====  =========  ==================
+ports                                  pins   direction  y (um)
+=====================================  =====  =========  ==================
+``reg_clk``, ``reg_rst_n``,            4      in         12.012 to 12.588
+``reg_req``, ``reg_we``
+``reg_addr``                           8      in         12.780 to 14.124
+``reg_wdata``                          32     in         14.316 to 20.268
+``reg_ack``                            1      out        20.460
+``reg_rdata``                          32     out        20.652 to 26.604
+``test_clk``, ``test_mode``,           3      in         26.796 to 27.180
+``scan_en``
+``scan_in``                            66     in         27.372 to 39.852
+``scan_out``                           66     out        40.044 to 52.524
+``test_frame``                         1      out        52.716
+=====================================  =====  =========  ==================
 
-Either domain can be reset alone. The block synchronizes the release of each
-reset itself, and the stream and register handshakes are held low from the
-moment the pin falls. ``test_mode`` switches the clock muxes, which are plain
-gates, so changing it while the clocks run can glitch a clock. Holding both
-resets low across the change avoids any effect from such a glitch.
+That is 878 pins on the south edge and 213 on the west edge. Within each
+stream the order is ``tdata``, ``tkeep``, ``tuser``, ``tlast``, ``tvalid``,
+``tready``. The supply pins are the block's M9 straps (see *Power*).
 
-Running a tile
---------------
+Clocks, resets and modes
+------------------------
 
-Software describes each tile through the register port before its data
-arrives. Up to four tiles can be described ahead.
+==============  ========  ==============================================================
+pin             clock     notes
+==============  ========  ==============================================================
+``core_clk``    1.0 GHz   mission clock, enters at the south centre
+``reg_clk``     200 MHz   asynchronous to ``core_clk``
+``test_clk``    500 MHz   scan only, and may be stopped in mission mode
+``core_rst_n``            asynchronous, low for at least 16 ``core_clk`` cycles
+``reg_rst_n``             asynchronous, low for at least 4 ``reg_clk`` cycles
+``test_mode``             static, 0 in mission mode and 1 throughout scan test
+==============  ========  ==============================================================
 
-1. Write the operator to ``TILE_OP`` and the two list lengths to
-   ``TILE_LEN_A`` and ``TILE_LEN_B``. These staging registers keep their
-   values, and only the ones that change need writing.
-2. Write any value to ``QUEUE_PUSH``. Check first that ``QUEUE_LEVEL`` is
-   below 4, or read ``STATUS`` afterwards for ``PUSH_FULL`` and ``BAD_DESC``.
-3. Let the memory hub send both lists of the tile, each as its skip table and
-   then its postings, in the same tile order as the pushes.
+Both clocks must run during either reset, and at power-up both resets must be
+low together. Either domain can then be reset alone. The block synchronizes
+each release itself, and its stream and register handshakes drop as soon as a
+reset pin falls. ``test_mode`` switches six clock muxes, which are plain
+gates, so a change while the clocks run can glitch a clock. Changing it with
+both resets low avoids any effect of such a glitch.
 
-The block returns one result packet per tile, in tile order, on ``m_axis``.
-``TILE_COUNT`` counts the packets sent.
+=============  =========  ===================================================
+mode           condition  clocks seen by the registers
+=============  =========  ===================================================
+``func``       test_mode  ``core_clk`` and ``reg_clk``
+               = 0
+``shift``      test_mode  one ``test_clk`` pulse per 10 ns frame for each
+               = 1,       scan group, group k in slot k
+               scan_en
+               = 1
+``capture``    test_mode  one pulse per frame for every group, all in slot 0
+               = 1,
+               scan_en
+               = 0
+=============  =========  ===================================================
 
-Recovery after a framing error
-------------------------------
+Group 0 is the top's own registers of both domains, and group k + 1 is lane
+k. ``core_clk`` and ``reg_clk`` are not used while ``test_mode`` is 1.
 
-A framing error finishes the tile at once and flags its last result beat with
-``m_axis_tuser``. ``STATUS`` shows ``FRAME_A`` or ``FRAME_B`` and ``HALTED``.
-From then on the block takes and discards every beat on both inputs and starts
-no tile. To recover:
+Port timing budgets
+-------------------
 
-1. Stop the memory hub on both streams.
-2. Write 1 to CLEAR (``CONTROL`` bit 0). This empties the tile queue and
-   clears ``HALTED``, and each input takes its next beat as the first beat of
-   a tile. Write 1 to the ``FRAME_A`` and ``FRAME_B`` bits of ``STATUS`` to
-   clear them.
-3. Push the descriptors again, starting with the tile that was flagged,
-   because the queue was emptied.
-4. Restart both streams at the start of that tile.
+The per-mode SDC files of the hand-off (``sdc/func.sdc``, ``sdc/shift.sdc``,
+``sdc/capture.sdc``) hold these budgets, and the chip's constraints must give
+the block at least as much. Every delay counts from the clock edge at the
+domain's register nearest the domain's mean clock arrival, so the chip's tree
+has to deliver the block's clock pins early by the block's own insertion
+delay, as for any hard macro. The SDCs assume a ``BUFx2`` driving each input and 5 fF
+on each output.
 
-The hub must be stopped before CLEAR. A beat that arrives after CLEAR is taken
-as the start of a new tile, and one sent from the middle of a list would
-misalign the two inputs.
+Mission mode (``func.sdc``):
 
-Scan
-----
+================================================  =========  =====================  ====================
+ports                                             clock      input delay, max/min   output delay,
+                                                                                    max/min
+================================================  =========  =====================  ====================
+stream inputs (``s_axis_*`` data, ``tvalid``,     core_clk   400 ps / 0
+``m_axis_tready``)
+stream outputs (``s_axis_*_tready``, ``m_axis``   core_clk                          450 ps / 0
+data, ``tvalid``)
+``reg_req``, ``reg_we``, ``reg_addr``,            reg_clk    2.0 ns / 0
+``reg_wdata``
+``reg_ack``, ``reg_rdata``                        reg_clk                           2.0 ns / 0
+``test_frame``                                    test_clk                          1.0 ns / 0
+``scan_out`` (read by nothing in this mode)       core_clk                          100 ps / 0
+================================================  =========  =====================  ====================
 
-Scan testing runs with ``test_mode`` at 1 throughout. A mod-5 counter on
+Setup uncertainty is 30 ps on ``core_clk``, 150 ps on ``reg_clk`` and 300 ps
+on the test clocks, and hold uncertainty is 8 ps. The reset pins have no
+clock. The assertion of ``core_rst_n`` must reach the block's synchronizers
+and handshake gates within 1.0 ns, and that of ``reg_rst_n`` within 5.0 ns.
+Their release is retimed inside, so no hold is checked at either pin.
+
+Scan test (``shift.sdc`` and ``capture.sdc``). Here each port is timed
+against its own group's pulse:
+
+================================================  ==================  =====================  ====================
+ports                                             clock               input delay, max/min   output delay,
+                                                                                             max/min
+================================================  ==================  =====================  ====================
+``scan_in[k]``                                    its group's clock   4.0 ns / 1.0 ns
+``scan_out[k]``                                   its group's clock                          4.0 ns / 0
+functional inputs (resets too, in capture)        group 0             4.0 ns / 1.0 ns
+functional outputs                                group 0                                    4.0 ns / 0
+``test_frame``                                    test_clk                                   1.0 ns / 0
+================================================  ==================  =====================  ====================
+
+``scan_en`` is held constant in every sign-off mode, so its change between
+frames is timed only by the flow, which gives it 1.5 ns from its change in
+slot 4 to every scan flop, ahead of the next frame's first pulse.
+
+Scan test
+---------
+
+Scan test runs with ``test_mode`` at 1 throughout. A ring counter on
 ``test_clk`` divides time into 10 ns frames of five 2 ns slots, and
-``test_frame`` is 1 in slot 0. Before raising ``test_mode``, run ``test_clk``
-for at least one frame with ``test_mode`` at 0, which leaves the counter at
-slot 0. The reset pins act directly on the logic while ``test_mode`` is 1.
+``test_frame`` is 1 in slot 0 (and always while ``test_mode`` is 0). Each
+group gets one 1 ns pulse a frame from its own clock gate.
 
-Each group gets one clock pulse a frame. Group 0 is the top's registers and
-group k + 1 is lane k.
+========  =========  ==============================  ==============================
+slot      time (ns)  pulse in shift                  pulse in capture
+========  =========  ==============================  ==============================
+0         0 to 2     group 0 (top), 0 to 1 ns        every group, 0 to 1 ns
+1         2 to 4     group 1 (``u_lane0``)           none
+2         4 to 6     group 2 (``u_lane1``)           none
+3         6 to 8     group 3 (``u_lane2``)           none
+4         8 to 10    group 4 (``u_lane3``)           none
+========  =========  ==============================  ==============================
 
-=============  ===========  ================================================
-``scan_en``    mode         pulses
-=============  ===========  ================================================
-1              shift        group k in slot k, 2k ns after the frame starts
-0              capture      all groups in slot 0
-=============  ===========  ================================================
+A tester runs the block as follows.
 
-A change of ``scan_en`` takes effect at a frame boundary. Made during slot 0,
-which ``test_frame`` marks, it applies from the next frame on. The first shift
-frame after a capture starts with group 0. Change a chain's ``scan_in`` after its group's pulse and
-hold it until the next one, and read its ``scan_out`` before its group's next
-pulse. A chain shifts one bit a frame.
+1. With ``test_mode`` at 0 and both resets low, run ``test_clk`` for at
+   least one cycle, which puts the ring in slot 0.
+2. Raise ``test_mode`` just after a rising ``test_clk`` edge. That edge
+   opens frame 0, which gives no pulses, and ``test_frame`` marks slot 0 of
+   every frame from then on. Release both resets, which now act directly on
+   the logic.
+3. Set ``scan_en`` for the next frame in slot 4, half a nanosecond after
+   the rising edge that gives group 4 its pulse (8.5 ns into the frame), as
+   the shift simulation does. The ring samples it on the falling edge at
+   9 ns, and the value holds for the whole next frame, so a change never
+   adds or drops a pulse and the first frame after a capture starts with
+   group 0. Hold both resets high through shift frames.
+4. Drive each chain's ``scan_in`` between 1 ns and 4 ns after its group's
+   pulse rises, and strobe its ``scan_out`` in the last 4 ns before the
+   group's next pulse. A chain moves one bit a frame.
+5. For a capture, set ``scan_en`` to 0 for one frame. Every group then runs
+   one functional cycle on the slot 0 pulse, and the functional inputs are
+   driven and strobed as group 0's scan ports.
 
-The planned chains are 8 in the top (``scan_in[7:0]``) and 10 per lane
-(bits 8 + 10k to 17 + 10k for lane k), each of at most 500 flops. The final
-count and lengths come from the flow after synthesis and are given in
-``scan_chains.txt``. The ASAP7 scan flop has only an inverting output. Each
-flop of a chain therefore inverts the bit passing through it, and patterns
-must account for the inversions listed there.
+There are 66 chains (``runs/place_second.rst``). ``scan_in[0]`` to
+``scan_in[21]`` are group 0, with 456 or 457 flops each, and bits 22 + 11k to
+32 + 11k are the eleven chains of lane k, with 453 or 454 flops each. No chain crosses a group, so there are no
+lockup latches. A load of the longest chain takes 457 frames, 4.57 us. The
+ASAP7 scan flop has only an inverting output, so every flop of a chain
+inverts the bit that passes it. The flow lists each chain's length, first
+and last flop in ``build/LEVEL/reports/scan_chains.txt``, and the order of a
+chain follows its ``SI`` pins in the final netlist.
 
 Power
 -----
 
 The block is fed from bumps in a checkerboard of VDD and VSS at a 50 um pitch
-over its whole outline, onto an M8 and M9 mesh. On the planned die of about
-500 x 250 um that is about 50 bump sites, half of each supply. The block's
-static drop stays within 3% of each rail at 1.25 times the power of
-back-to-back union tiles, and within 3% in shift. The IR maps show where the
-drop lies.
+over its whole outline, the first half a pitch in from the south-west corner,
+VDD where the bump's column and row numbers add up to an even number. On this
+die that is 50 sites, 25 of each net (``runs/ir_second.rst``). Each bump lands
+on the M9 strap of its own net that runs under it. The supply pins are the
+block's vertical M9 straps, 2 um wide in VDD and VSS pairs every 12.5 um,
+with a pair on each bump line, over an M8 mesh of the same pitch
+(``runs/top_route_first.rst``). Below the mesh the top has M7 straps every
+5.4 um over the whole die, which feed the lanes' M6 supply pins and the
+band's M5 and M6 straps.
+
+Static drop of the two levels adds, and the specification's 3% of each rail
+is shared between them.
+
+=======  =====================  =======================
+level    share at the workload  share at 1.25 times it
+=======  =====================  =======================
+lane     0.6%                   0.75%
+top      1.8%                   2.25%
+both     2.4%                   3.0%
+=======  =====================  =======================
+
+The workload is back-to-back union tiles in steady state, where load, merge
+and drain run at once in different lanes, with every list and result SRAM
+at 5 mW and each skip SRAM at 2 mW. Sign-off checks each level's share at
+that power, and ``make ir`` checks both levels added at 1.25 times it and in
+scan shift, where half of every chain's flops toggle each shift cycle and
+the SRAMs idle at 0.2 mW.
+
+In the current build both sums are inside the limit (``runs/ir_second.rst``,
+static drop at TT, 0.7 V). The block draws 178.6 mW in the functional window,
+124 mW of it in the SRAMs, and 22.4 mW in shift.
+
+=========  ====  =========  =========  ======
+workload   rail  lane       top        sum
+=========  ====  =========  =========  ======
+func       VDD   0.598%     2.218%     2.816%
+func       VSS   0.782%     2.117%     2.898%
+shift      VDD   0.090%     0.301%     0.390%
+shift      VSS   0.139%     0.209%     0.348%
+=========  ====  =========  =========  ======
+
+The lane alone is over its 0.75% on VSS, and the top's share leaves room for
+it. The top's functional drop is highest over the centre line of each lane,
+where the solver draws the lane's current as that of one instance. How well
+this stands for the lane's real spread of current was not checked.
+
+Hand-off views
+--------------
+
+``make views`` builds both levels to GDS and views, then collects the
+hand-off files of each level in ``build/handoff/LEVEL/``. They come from the
+routed databases that ``make all`` built last.
+
+==========  =================================================  ==================================================
+view        files                                              notes
+==========  =================================================  ==================================================
+GDS         ``6_final.gds``                                    the top's GDS holds the lanes' layout
+abstract    ``LEVEL.lef``                                      outline, signal and supply pins, obstructions
+LEF
+Liberty     ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,         SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+            ``LEVEL_fast.lib``
+netlist     ``6_final.v``                                      final netlist with the scan chains, no fill cells
+SPEF        ``6_final.spef``                                   extracted with the kit's rules, one corner
+SDC         ``sdc/func.sdc``, ``sdc/shift.sdc``,               every mode of the level
+            ``sdc/capture.sdc``
+==========  =================================================  ==================================================
+
+The IR maps and the shift simulation logs are not among these files. ``make
+ir`` writes a map of the worst rail of each workload and level to
+``build/own/ir/maps/``, with its figures in ``build/own/ir/ir_summary.txt``,
+and ``make shift-sim`` writes the log of each level to
+``build/handoff/shift_sim/``.
+
+What the views model
+--------------------
+
+The abstract LEF of the top gives the outline, every signal pin and the M9
+supply pins, and blocks M1 to M9 over the whole block, so nothing of the chip
+may route across it. The lane's LEF, which only the top itself reads, has
+its supply pins on M6 and blocks M1 to M6. The GDS holds every standard cell and wire, but the 26 SRAM cells
+in it are empty, because the kit ships the ``fakeram`` macros as LEF and
+Liberty only. Their layout has to be merged in by whoever supplies the real
+memories.
+
+The Liberty views are timing models of the boundary, written from the routed
+database and its parasitics under the flow's constraints. These are the
+mission-mode constraints with ``scan_en`` and ``scan_in`` free, so the views
+hold the stream, register and reset arcs on ``core_clk`` and ``reg_clk``,
+the scan ports' arcs against ``core_clk``, and each clock pin's insertion
+delay as a clock-tree-path arc. They leave out the following.
+
+* Scan test timing. The staggered group clocks exist only in
+  ``shift.sdc`` and ``capture.sdc``, and the views' scan arcs against
+  ``core_clk`` do not describe them. Chip-level test timing has to use the
+  SDC budgets above.
+* Power. The views carry no internal or leakage power, and the IR figures
+  above are the only power data handed over.
+* Anything inside. Paths between the block's own registers, and between the
+  top and the lanes, are closed inside the block.
+* Real memories. Every arc through an SRAM rests on the macros' typical-only
+  view, derated by 10% late at SS and early at FF, and is an estimate.
+
+The ``core_clk`` pin of the top's SS view carries a min clock-tree-path arc
+of 606 ps against a max of 518 ps (views of ``runs/top_route_first.rst``).
+A minimum above the maximum points to a fault in the model, so the chip
+should not balance its tree on these two arcs until it is explained.
+
+Operation
+---------
+
+Software describes each tile through the register port before its data
+arrives, and up to four tiles can be described ahead. It writes the operator
+and both list lengths to ``TILE_OP``, ``TILE_LEN_A`` and ``TILE_LEN_B`` (only
+those that change), writes ``QUEUE_PUSH``, and lets the memory hub send both
+lists of the tile in the order of the pushes. The block returns one result
+packet per tile, in tile order, on ``m_axis``.
+
+After a framing error the block flags the tile's last result beat with
+``m_axis_tuser``, sets ``HALTED`` and discards every input beat. To recover,
+stop the memory hub on both streams, write CLEAR (``CONTROL`` bit 0), clear
+``FRAME_A`` and ``FRAME_B`` in ``STATUS``, push the descriptors again
+starting with the flagged tile, and restart both streams at the start of
+that tile. The hub must stop before CLEAR, because a beat that arrives after
+it is taken as the first beat of a new tile.
+
+Sign-off status
+---------------
+
+No level has ``SIGNOFF PASS`` yet. The lane's last whole run ended OPEN with
+routing, LVS, electrical and IR open (``runs/signoff_lane_second.rst``), and
+the top's ended OPEN with every miss on the pending list
+(``runs/signoff_top_first.rst``). The hand-off views therefore come from the
+best routed databases, and each miss stands in ``signoff/pending`` with its
+figure.
+
+=======================================  ========  ======================================================  ============================
+item                                     state     figure                                                  record
+=======================================  ========  ======================================================  ============================
+lane setup and hold, every mode          closed    +5.5 ps setup, +7.8 ps hold                             signoff_lane_second
+lane shift simulation                    closed    pass at zero delay, SS and FF                           signoff_lane_second
+IR, both levels added, own script        closed    see *Power*                                             ir_second
+SLVT share, hold-buffer area             closed    0.1%, 6.95% over both levels                            top_route_first
+lane routing and LVS                     open      8 M3 markers, 2 of them shorts to VDD                   signoff_lane_second
+lane input-wire slew                     open      0.358 ns at 16 D pins against 0.32 ns                   signoff_lane_second
+lane IR at the workload (sign-off)       open      0.623% on VSS against 0.6%                              signoff_lane_second
+top setup                                open      -8.5 ps at one stream input                             signoff_top_first
+top hold                                 open      -11.2 ps at a skip SRAM address, and -202 ps in         signoff_top_first
+                                                   shift and capture between group 0's two clock
+                                                   branches
+top shift simulation with SDF            open      300 of 34,680 bits fail, groups 0 and 1                 top_route_first
+flat timing and clock skew               open      ``core_clk`` skew 154.8 ps at SS against 100 ps         top_route_first
+top slew, tie fan-out, port buffer       open      6.87 ns from one TIELO, 11 clock pins over 60 ps at     signoff_top_first
+                                                   TT, ``test_frame`` unbuffered
+=======================================  ========  ======================================================  ============================

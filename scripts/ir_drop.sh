@@ -70,7 +70,8 @@ for file in "$lane_spef" "$top_spef"; do
 done
 
 mkdir -p "$out"/sim "$out"/merge_lane "$out"/chamoli_pmu
-rm -f "$out"/merge_lane/*.result "$out"/chamoli_pmu/*.result "$out"/ir_summary.txt
+rm -rf "$out"/merge_lane/*.result "$out"/chamoli_pmu/*.result "$out"/merge_lane/*.parts "$out"/chamoli_pmu/*.parts \
+    "$out"/merge_lane/*.png "$out"/chamoli_pmu/*.png "$out"/maps "$out"/ir_summary.txt
 started=$(date +%s)
 openroad_run() {
     local log=$1
@@ -155,7 +156,7 @@ fi
 [[ " $workloads " != *" func "* ]] || [ -f "$activity" ] || fail "no activity file $activity"
 
 scope=workload_window/bench/dut
-common=(IR_LANE_LIB="$lane_lib" IR_MAP_LAYERS=M1)
+common=(IR_LANE_LIB="$lane_lib" IR_MAP_LAYERS=M1 IR_MAP_WIDTH=300)
 
 # Functional: each lane with its own activity, then the top with the lanes at their power
 if [[ " $workloads " == *" func "* ]]; then
@@ -168,7 +169,7 @@ if [[ " $workloads " == *" func "* ]]; then
     done
     openroad_run "$out/chamoli_pmu/func.log" "${common[@]}" IR_LEVEL=chamoli_pmu IR_WORKLOAD=func IR_TAG=func \
         IR_OUT="$out/chamoli_pmu" IR_SCALE="$scale" IR_ODB="$top_odb" IR_SPEF="$top_spef" IR_ACTIVITY="$activity" \
-        IR_SCOPE=$scope IR_LANE_POWER="$out/merge_lane/func.lane_power" IR_MAP_LAYERS="M1 M7"
+        IR_SCOPE=$scope IR_LANE_POWER="$out/merge_lane/func.lane_power" IR_MAP_LAYERS="M7 M1" IR_MAP_GRID=6 IR_MAP_WIDTH=400
 fi
 
 # Shift: every lane alike, so one lane run gives all four
@@ -182,7 +183,7 @@ if [[ " $workloads " == *" shift "* ]]; then
     openroad_run "$out/chamoli_pmu/shift.log" "${common[@]}" IR_LEVEL=chamoli_pmu IR_WORKLOAD=shift IR_TAG=shift \
         IR_OUT="$out/chamoli_pmu" IR_SCALE=1.0 IR_ODB="$top_odb" IR_SPEF="$top_spef" \
         IR_SDC=constraints/chamoli_pmu/shift.sdc IR_SHIFT_CLOCK=shift_clk0 \
-        IR_LANE_POWER="$out/merge_lane/shift.lane_power" IR_MAP_LAYERS="M1 M7"
+        IR_LANE_POWER="$out/merge_lane/shift.lane_power" IR_MAP_LAYERS="M7 M1" IR_MAP_GRID=6 IR_MAP_WIDTH=400
 fi
 
 echo "IR run time $(( $(date +%s) - started )) s"

@@ -65,6 +65,123 @@ if {$spef ne "none"} {
     estimate_parasitics -placement
 }
 
+# Parts
+# Every instance is counted as a flop, the logic, a clock tree cell, an SRAM
+# or a lane. Register masters are those with a register clock pin, and clock
+# gates those with a clock pin but none for a register.
+set sram_masters {fakeram7_64x256 fakeram_256x128 fakeram7_128x64}
+set master_kinds [dict create]
+proc master_kind {inst} {
+    global master_kinds sram_masters
+    set master [get_property $inst ref_name]
+    if {![dict exists $master_kinds $master]} {
+        set kind logic
+        if {$master in $sram_masters} {
+            set kind sram
+        } elseif {$master eq "merge_lane"} {
+            set kind lane
+        } elseif {[$inst liberty_cell] ne "NULL"} {
+            set clock_pin 0
+            set register_pin 0
+            foreach port [get_lib_pins -of_objects [get_lib_cells -of_objects $inst]] {
+                incr clock_pin [get_property $port is_clock]
+                incr register_pin [get_property $port is_register_clock]
+            }
+            if {$register_pin > 0} {
+                set kind flop
+            } elseif {$clock_pin > 0} {
+                set kind clock_gate
+            }
+        }
+        dict set master_kinds $master $kind
+    }
+    return [dict get $master_kinds $master]
+}
+
+# Clock tree cells, from each clock port down to the register clock pins. A
+# clock gate is passed only from its clock pin, so that its enable cone stays
+# logic.
+proc clock_tree_cells {port} {
+    global block
+    set reached [dict create]
+    set nets [get_nets [[[$block findBTerm [get_full_name $port]] getNet] getName]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set inst [get_cells -of_objects $pin]
+            set name [get_full_name $inst]
+            set kind [master_kind $inst]
+            if {[dict exists $reached $name] || $kind in {flop sram lane}} {
+                continue
+            }
+            if {$kind eq "clock_gate" && ![get_property [$pin liberty_port] is_clock]} {
+                continue
+            }
+            dict set reached $name 1
+            foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+                lappend nets {*}[get_nets -quiet -of_objects $output]
+            }
+        }
+    }
+    return $reached
+}
+
+# At the top the test_clk tree ends at the group gates, and whatever lies
+# below the clock muxes is counted with the mission trees.
+set clock_ports [get_ports -filter "direction == input" *clk*]
+if {[llength $clock_ports] == 0} {
+    ir_fail "no clock port found"
+}
+set mission_clock [dict create]
+set test_clock [dict create]
+foreach port $clock_ports {
+    if {[get_full_name $port] eq "test_clk"} {
+        set test_clock [clock_tree_cells $port]
+    } else {
+        set mission_clock [dict merge $mission_clock [clock_tree_cells $port]]
+    }
+}
+set part_of [dict create]
+foreach name [dict keys $test_clock] {
+    if {![dict exists $mission_clock $name]} {
+        dict set part_of $name test_clock
+    }
+}
+foreach name [dict keys $mission_clock] {
+    dict set part_of $name clock
+}
+
+# Every register clock pin must be reached by a tree, or the parts are wrong
+set clock_nets [lmap port $clock_ports {[[$block findBTerm [get_full_name $port]] getNet] getName}]
+set registers 0
+set clocked 0
+foreach inst [get_cells *] {
+    if {[master_kind $inst] ne "flop"} {
+        continue
+    }
+    incr registers
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {![get_property [$pin liberty_port] is_register_clock]} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} {
+            set fed [expr {[get_full_name $net] in $clock_nets}]
+        } else {
+            set fed [dict exists $part_of [get_full_name [get_cells -of_objects $driver]]]
+        }
+        incr clocked $fed
+    }
+}
+puts [format "IR parts: %d clock tree cells below %s, %d only on test_clk, %d of %d registers clocked by them" \
+    [dict size $part_of] [lmap port $clock_ports {get_full_name $port}] \
+    [llength [lsearch -all [dict values $part_of] test_clock]] $clocked $registers]
+if {$registers == 0 || $clocked != $registers} {
+    ir_fail "[expr {$registers - $clocked}] of $registers registers are clocked from outside the clock trees"
+}
+
 # Activity
 if {$workload eq "func"} {
     # No clock is defined here, because the timer would then run every clock
@@ -145,6 +262,38 @@ if {$workload eq "shift"} {
     if {abs($density - $expected) > 0.01 * $expected} {
         ir_fail "a scan flop output toggles [format %.3e $density] times a second, not [format %.3e $expected]"
     }
+
+    # scan_en selects only the flops' inputs, so every toggle at a flop output
+    # also runs into the functional logic behind it. The timer carries the
+    # flops' activity into that logic, and the first gates after the flops show
+    # whether it did.
+    set fanout_cells [dict create]
+    foreach output $scan_outputs {
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set inst [get_cells -of_objects $pin]
+            if {[master_kind $inst] eq "logic" && ![dict exists $part_of [get_full_name $inst]]} {
+                dict set fanout_cells [get_full_name $inst] $inst
+            }
+        }
+    }
+    set quiet 0
+    set fanout_density 0.0
+    foreach inst [dict values $fanout_cells] {
+        foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+            set density [lindex [get_property $output activity] 0]
+            set fanout_density [expr {$fanout_density + $density}]
+            if {$density <= 0.0} {
+                incr quiet
+            }
+        }
+    }
+    set fanout_count [dict size $fanout_cells]
+    set mean_density [expr {$fanout_count > 0 ? $fanout_density / $fanout_count : 0.0}]
+    puts [format "IR shift fan-out: %d gates after the scan flops, %d of them quiet, %.3e toggles a second on average" \
+        $fanout_count $quiet $mean_density]
+    if {$fanout_count == 0 || $mean_density < 0.5 * $expected} {
+        ir_fail "the scan flops' toggles do not reach the logic behind them"
+    }
 }
 
 # Instance powers
@@ -156,9 +305,15 @@ if {$workload eq "shift"} {
 # these differences, which ir_drop.sh compares with the IR grid line below.
 set accessed_w {fakeram7_64x256 5e-3 fakeram_256x128 5e-3 fakeram7_128x64 2e-3}
 set idle_w 0.2e-3
-set totals [dict create cell 0.0 sram 0.0 lane 0.0]
+set parts {flop logic clock test_clock sram lane}
+set totals [dict create]
+set counts [dict create]
+foreach part $parts {
+    dict set totals $part 0.0
+    dict set counts $part 0
+}
 set power_file [open [file join $out_dir $tag.power.tsv] w]
-puts $power_file "instance\tmaster\tkind\ttimer_w\tcounted_w\tgiven_w"
+puts $power_file "instance\tmaster\tpart\ttimer_w\tcounted_w\tgiven_w"
 set missing {}
 set extra_total_w 0.0
 foreach inst [get_cells *] {
@@ -172,37 +327,51 @@ foreach inst [get_cells *] {
         continue
     }
     set timer_w [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
-    if {[dict exists $accessed_w $master]} {
-        set kind sram
+    set part [master_kind $inst]
+    if {[dict exists $part_of $name]} {
+        set part [dict get $part_of $name]
+    }
+    if {$part eq "sram"} {
         set counted_w [expr {$workload eq "func" ? [dict get $accessed_w $master] : $idle_w}]
-    } elseif {$master eq "merge_lane"} {
-        set kind lane
+    } elseif {$part eq "lane"} {
         if {![dict exists $lane_powers $name]} {
             ir_fail "no lane power for $name"
         }
         set counted_w [dict get $lane_powers $name]
     } else {
-        set kind cell
+        # A clock gate off the clock trees gates nothing here, so it counts as logic
+        if {$part eq "clock_gate"} {
+            set part logic
+        }
         set counted_w $timer_w
     }
-    dict set totals $kind [expr {[dict get $totals $kind] + $counted_w}]
+    dict set totals $part [expr {[dict get $totals $part] + $counted_w}]
+    dict incr counts $part
     set given_w [expr {$scale * $counted_w}]
     set extra_w [expr {$given_w - $timer_w}]
     psm::set_inst_power [sta::sta_to_db_inst $inst] [sta::cmd_scene] $extra_w
     set extra_total_w [expr {$extra_total_w + $extra_w}]
-    puts $power_file [join [list $name $master $kind $timer_w $counted_w $given_w] \t]
+    puts $power_file [join [list $name $master $part $timer_w $counted_w $given_w] \t]
 }
 close $power_file
 if {[llength $missing] > 0} {
     ir_fail "no Liberty for [llength $missing] instances, such as [lrange $missing 0 2]"
 }
-set total_w [expr {[dict get $totals cell] + [dict get $totals sram] + [dict get $totals lane]}]
+set total_w [tcl::mathop::+ {*}[dict values $totals]]
 if {$total_w <= 0.0} {
     ir_fail "no power found"
 }
-puts [format "IR power: %.3f mW (cells %.3f, SRAMs %.3f, lanes %.3f), given to the grid at %.2f times, %.3f mW" \
-    [expr {$total_w * 1e3}] [expr {[dict get $totals cell] * 1e3}] [expr {[dict get $totals sram] * 1e3}] \
-    [expr {[dict get $totals lane] * 1e3}] $scale [expr {$scale * $total_w * 1e3}]]
+
+# Power by part, as counted and as given to the grid
+set parts_file [open [file join $out_dir $tag.parts] w]
+foreach part $parts {
+    set part_w [dict get $totals $part]
+    puts $parts_file [format "%s %d %.6e %.6e" $part [dict get $counts $part] $part_w [expr {$scale * $part_w}]]
+    puts [format "IR part %s: %d instances, %.3f mW" $part [dict get $counts $part] [expr {$part_w * 1e3}]]
+}
+close $parts_file
+puts [format "IR power: %.3f mW, given to the grid at %.2f times, %.3f mW" \
+    [expr {$total_w * 1e3}] $scale [expr {$scale * $total_w * 1e3}]]
 puts [format "IR grid: %.6e W added to the timer's power" $extra_total_w]
 
 # Sources
@@ -264,14 +433,33 @@ foreach net_name {VDD VSS} {
         [expr {$scale * $total_w}] $where]
     puts [format "IR %s %s: worst %.3f mV (%.3f%%) at %s" $tag $net_name [expr {$worst * 1e3}] $percent $where]
 
-    # Map of the drop on the lowest layer and on the layers given
-    foreach layer [setting IR_MAP_LAYERS M1] {
-        gui::set_heatmap IRDrop Net $net_name
-        gui::set_heatmap IRDrop Layer $layer
-        gui::set_heatmap IRDrop ShowLegend 1
+    # Maps of the drop on each layer given, as a grid and a picture. The grid
+    # is drawn opaque, so that only the macros show the layout below it, which
+    # keeps the picture small. It fills only when it is drawn, so the picture
+    # comes first. The first layer's picture is the level's map.
+    set map_grid [setting IR_MAP_GRID 2]
+    gui::set_heatmap IRDrop Net $net_name
+    gui::set_heatmap IRDrop GridX $map_grid
+    gui::set_heatmap IRDrop GridY $map_grid
+    gui::set_heatmap IRDrop Alpha 255
+    gui::set_heatmap IRDrop ShowLegend 1
+    set map_layers [setting IR_MAP_LAYERS M1]
+
+    # The first drawing of a session fills the grid of M1, whatever layer is
+    # set, so a small one is drawn and deleted before the maps.
+    if {![info exists map_filled]} {
+        gui::set_heatmap IRDrop Layer [lindex $map_layers 0]
         gui::set_heatmap IRDrop rebuild
-        save_image -width 1200 -display_option {{Heat Maps/IR Drop} true} $stem.$layer.png
+        save_image -width 40 -display_option {{Heat Maps/IR Drop} true} $stem.fill.png
+        file delete $stem.fill.png
+        set map_filled 1
+    }
+    foreach layer $map_layers {
+        gui::set_heatmap IRDrop Layer $layer
+        gui::set_heatmap IRDrop rebuild
+        save_image -width [setting IR_MAP_WIDTH 400] -display_option {{Heat Maps/IR Drop} true} $stem.$layer.png
         gui::dump_heatmap IRDrop $stem.$layer.csv
     }
+    file copy -force $stem.[lindex $map_layers 0].png $stem.png
 }
 close $results
