@@ -396,6 +396,14 @@ shift-sim: $(lane_finish) $(lane_views) $(top_finish)
 shift-sim-lane: $(lane_finish) $(lane_views)
 	scripts/shift_sim.sh --lane-only --out $(BUILD)/shift_sim_lane --jobs 3
 
+# Layer capacitance and clock wire RC of each level, fitted to its extraction
+# (runs/rc_fit.rst): the values in the top's clock and global-route scripts
+.PHONY: rc-fit
+rc-fit:
+	for level in chamoli_pmu merge_lane; do \
+	    scripts/rc_fit/rc_fit.sh $(BUILD) $$level $(BUILD)/rc_fit/$$level || exit 1; \
+	done
+
 # Static IR of both levels added: functional at 1.25 times the workload's
 # steady-state power, and shift with half of every chain's flops toggling
 ir: $(lane_finish) $(lane_views) $(top_finish)

@@ -23,3 +23,7 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 # trees of buffers clustered by place, instead of strings of long-wire
 # buffers (the lane's scan_en reached 0.47 ns of slew at its SE pins so).
 set_max_fanout 16 [current_design]
+
+# Sign-off allows 60 ps at every clock pin at TT. The flow builds and repairs
+# the trees to that figure at SS, where slews run longer, to keep a margin.
+set_max_transition -clock_path 60 [all_clocks]

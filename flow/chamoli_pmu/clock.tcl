@@ -1,7 +1,10 @@
 # Top clock trees: core_clk to the top's flops and the four lane pins,
 # reg_clk, and test_clk to the frame counter and the five group gates
 
-set_wire_rc -clock -layer M5
+# Clock wire RC fitted to the extraction of top_route_first (runs/rc_fit.rst).
+# With M5's own values the tree's estimate put the core_clk flops' mean 79 ps
+# early, since the trunks detour to 1.5 to 2.2 times their Steiner length.
+set_wire_rc -clock -resistance 3.39E-02 -capacitance 1.95E-01
 set block [ord::get_db_block]
 
 proc cell_of {name} {
@@ -39,11 +42,30 @@ for {set index 0} {$index < 4} {incr index} {
     move_cell $clock_cells.u_clk_mux_lane$index.u_mux $x $y
     move_cell $clock_cells.u_group_gate[expr {$index + 1}].u_icg [expr {$x + 1.5}] $y
 }
+# Group 0's gate stands between its core and reg muxes, so that both take
+# the test clock at the same time
 lassign [pin_centre core_clk] x y
-move_cell $clock_cells.u_clk_mux_core.u_mux $x [expr {$y + 3.0}]
+move_cell $clock_cells.u_group_gate0.u_icg $x [expr {$y + 3.0}]
+move_cell $clock_cells.u_clk_mux_core.u_mux [expr {$x - 1.5}] [expr {$y + 3.0}]
 move_cell $clock_cells.u_clk_mux_reg.u_mux [expr {$x + 1.5}] [expr {$y + 3.0}]
-move_cell $clock_cells.u_group_gate0.u_icg [expr {$x - 2.0}] [expr {$y + 3.0}]
 detailed_placement
+
+# In top_route_first the clock stage moved the core mux 37 um and the reg mux
+# 264 um away from group 0's gate, and the long test-clock wire to the reg mux
+# put group 0's reg_clk flops about 360 ps after its core_clk flops in test
+# mode. The clock muxes and gates stay fixed while the trees are built and
+# balanced. Held through the repairs, they stopped the buffering of the gates'
+# enables (RSZ-3006 at global route), so they are released after the balance
+# and the global-route stage puts any moved mux back beside its gate.
+set fixed_clock_cells {}
+foreach inst [$block getInsts] {
+    if {[string match $clock_cells.* [$inst getName]] &&
+        [regexp {^(AO22|ICG)} [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend fixed_clock_cells [$inst getName]
+    }
+}
+puts "clock: [llength $fixed_clock_cells] clock muxes and gates fixed"
 
 # Left on the clock, the skip SRAMs would get a macro tree of their own
 set sram_clocks [take_off_clock $macro_masters clk]
@@ -60,6 +82,7 @@ clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -sink_clustering_enable \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
     -dont_use_dummy_load \
     -repair_clock_nets
 
@@ -96,6 +119,13 @@ proc lane_latencies {} {
     return $latencies
 }
 
-balance_clock_groups {core_clk reg_clk} 1 12e-12 \
-    {core_clk u_test_clkgen.u_clk_mux_core.u_mux/Y reg_clk u_test_clkgen.u_clk_mux_reg.u_mux/Y} \
-    lane_latencies
+if {[catch {balance_clock_groups {core_clk reg_clk} 1 12e-12 \
+               {core_clk u_test_clkgen.u_clk_mux_core.u_mux/Y reg_clk u_test_clkgen.u_clk_mux_reg.u_mux/Y} \
+               lane_latencies} message]} {
+    puts $::errorInfo
+    flow_fail "clock group balance: $message"
+}
+
+foreach name $fixed_clock_cells {
+    [$block findInst $name] setPlacementStatus PLACED
+}

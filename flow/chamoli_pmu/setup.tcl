@@ -60,6 +60,8 @@ set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 # The band is about a fifth full, but the distributor, drain and splitter
 # crowd its centre beside the stream pins. At 0.6 the centre overflowed on
 # M2, M4 and M6 in global routing (734 gcells at x of 200 to 280 um).
+# Distance of each tie cell from its load
+set tie_separation 1.0
 set place_density 0.40
 
 # Routing
@@ -81,6 +83,9 @@ set slew_margin 20
 set hold_buffer_percent 30
 # Flops behind one clock gate once the gates are split by place
 set clock_gate_max_loads 48
+# In top_route_first one leaf buffer drove lane_rst_n[2] and [3], 180 um
+# apart, with 104.7 ps of slew at TT against 60
+set clock_cluster_diameter 30
 
 # Global routing. Only M2, M4 and M6 run horizontally in the band, and the
 # buses fill them while M7 stays nearly empty, so the horizontal layers are

@@ -1,5 +1,7 @@
 # Clock group balance of the top's clock stage
 
+set clock_balance_buffers 0
+
 # Clock group balance after the tree. A group is the flops behind one clock
 # gate or mux, or behind none. Early groups get a buffer at the top of their
 # own branches until every group's mean arrival is within the tolerance of
@@ -49,8 +51,9 @@ proc clock_gate_above {iterm} {
     }
 }
 
-# Load pins at the top of the branches that lead only to the group's flops
-proc group_frontier {groups group} {
+# Load pins at the top of the branches that lead only to each wanted group's
+# flops: {group {load pins}}
+proc group_frontiers {groups wanted} {
     set owners {}
     set paths {}
     dict for {key pins} $groups {
@@ -77,41 +80,52 @@ proc group_frontier {groups group} {
             foreach step $path {
                 dict set owners $step $key 1
             }
-            if {$key eq $group} {
-                lappend paths $path
+            if {$key in $wanted} {
+                dict lappend paths $key $path
             }
         }
     }
-    set frontier {}
-    foreach path $paths {
-        set top [lindex $path 0]
-        foreach step $path {
-            if {[dict size [dict get $owners $step]] > 1} {
-                break
+    set frontiers {}
+    dict for {key key_paths} $paths {
+        set frontier {}
+        foreach path $key_paths {
+            set top [lindex $path 0]
+            foreach step $path {
+                if {[dict size [dict get $owners $step]] > 1} {
+                    break
+                }
+                set top $step
             }
-            set top $step
+            dict set frontier $top 1
         }
-        dict set frontier $top 1
+        dict set frontiers $key [dict keys $frontier]
     }
-    return [dict keys $frontier]
+    return $frontiers
 }
 
-# Timer pins of database pins
-proc timer_pins {iterms} {
-    set wanted {}
-    foreach iterm $iterms {
-        dict set wanted $iterm 1
+# A buffer between the loads and their net, by database edits: insert_buffer
+# took 1.5 s a call at the top, with hundreds of branches to balance
+proc insert_clock_buffer {loads master name x y} {
+    set block [ord::get_db_block]
+    set driven [[lindex $loads 0] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    if {$buffer eq "NULL"} {
+        flow_fail "clock buffer $name can't be made"
     }
-    set found {}
-    foreach pin [get_pins *] {
-        if {[dict exists $wanted [sta::sta_to_db_pin $pin]]} {
-            lappend found $pin
-        }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
     }
-    if {[llength $found] != [llength $iterms]} {
-        flow_fail "[llength $iterms] pins asked for, [llength $found] found"
+    [$buffer findITerm A] connect $driven
+    [$buffer findITerm Y] connect $net
+    if {[$net getFirstOutput] eq "NULL"} {
+        flow_fail "$name drives no net"
     }
-    return $found
+    return $buffer
 }
 
 proc pin_arrival {pin} {
@@ -197,19 +211,20 @@ proc balance_clock_groups {clocks by_clock tolerance references extra_command} {
         if {[llength $early] == 0} {
             break
         }
-        set last_buffers {}
+        set frontiers [group_frontiers $groups $early]
         foreach group $early {
             if {[dict exists $blocks $group]} {
-                set iterms [list [lindex [dict get $blocks $group] 1]]
-            } else {
-                set iterms [group_frontier $groups $group]
+                dict set frontiers $group [list [lindex [dict get $blocks $group] 1]]
             }
+        }
+        set last_buffers {}
+        foreach group $early {
             set by_net {}
-            foreach iterm $iterms {
+            foreach iterm [dict get $frontiers $group] {
                 dict lappend by_net [$iterm getNet] $iterm
             }
-            # 20 to 45 ps a buffer at the slow corner, by its load
-            set count [expr {max(1, min(10, int(($latest - [dict get $latencies $group]) / 50e-12)))}]
+            # 30 to 45 ps a buffer at the slow corner, by its load
+            set count [expr {max(1, min(10, int(($latest - [dict get $latencies $group]) / 40e-12)))}]
             dict for {net loads} $by_net {
                 # Beside the branch's driver, or on the load pin under a port
                 set driver [$net getFirstOutput]
@@ -218,39 +233,40 @@ proc balance_clock_groups {clocks by_clock tolerance references extra_command} {
                 } else {
                     lassign [[lindex $loads 0] getAvgXY] found x y
                 }
-                set pins [timer_pins $loads]
                 puts "clock: $count buffers for $group before [llength $loads] loads of [$net getName]"
                 for {set step 0} {$step < $count} {incr step} {
                     incr added
-                    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [lindex $pins 0]] \
-                        -load_pins $pins -location [list [microns $x] [microns $y]] \
-                        -buffer_name clkbalance_$added -net_name clkbalance_net_$added
+                    set buffer [insert_clock_buffer $loads BUFx4_ASAP7_75t_R clkbalance_[incr ::clock_balance_buffers] $x $y]
                 }
                 # The last one now drives the loads
-                dict lappend last_buffers $group [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+                dict lappend last_buffers $group $buffer
             }
         }
         estimate_parasitics -placement
 
-        # Last buffer of each branch: the size that lands nearest the target
-        dict for {group buffers} $last_buffers {
-            set best ""
-            foreach size $sizes {
+        # Last buffer of each branch: the size that lands nearest the target.
+        # Every branch tries each size at once, one estimate a size.
+        set best {}
+        foreach size $sizes {
+            dict for {group buffers} $last_buffers {
                 foreach buffer $buffers {
                     $buffer swapMaster [[ord::get_db] findMaster $size]
                 }
-                estimate_parasitics -placement
-                set latency [one_group_latency $groups $group $references $extra_command]
-                set error [expr {abs($latency - $latest)}]
-                if {$best eq "" || $error < $best_error} {
-                    set best $size
-                    set best_error $error
+            }
+            estimate_parasitics -placement
+            dict for {group buffers} $last_buffers {
+                set error [expr {abs([one_group_latency $groups $group $references $extra_command] - $latest)}]
+                if {![dict exists $best $group] || $error < [lindex [dict get $best $group] 1]} {
+                    dict set best $group [list $size $error]
                 }
             }
+        }
+        dict for {group buffers} $last_buffers {
+            lassign [dict get $best $group] size error
             foreach buffer $buffers {
-                $buffer swapMaster [[ord::get_db] findMaster $best]
+                $buffer swapMaster [[ord::get_db] findMaster $size]
             }
-            puts [format "clock: %s ends with %s, %.1f ps from the target" $group $best [expr {$best_error * 1e12}]]
+            puts [format "clock: %s ends with %s, %.1f ps from the target" $group $size [expr {$error * 1e12}]]
         }
         estimate_parasitics -placement
     }
