@@ -652,6 +652,32 @@ module chamoli_pmu_tb;
             fail("reg_ack or reg_rdata not low at once when reg_rst_n fell");
     end
 
+    // Tester's frame slot, counted as the design's ring counts it
+    int tester_slot = 0;
+    real slot_edge_ns = 0.0;
+    logic last_scan_en = 1'b0;
+
+    always @(posedge test_clk) begin
+        tester_slot = test_mode ? (tester_slot + 1) % 5 : 0;
+        slot_edge_ns = $realtime;
+    end
+
+    // scan_en timing
+    // Capture mode times a change of scan_en only from 0.5 ns after the rising
+    // test_clk edge of slot 4, and the scan_en hold exceptions of both capture
+    // SDCs rest on it. Any other change, or scan_en high in mission mode, fails.
+    always @(scan_en or test_mode) begin : scan_en_slot4_check
+        real offset_ns;
+        offset_ns = $realtime - slot_edge_ns;
+        if (test_mode !== 1'b1 && scan_en !== 1'b0)
+            fail($sformatf("scan_en_slot4_check: scan_en is %b while test_mode is %b", scan_en, test_mode));
+        else if (test_mode === 1'b1 && scan_en !== last_scan_en &&
+                 (tester_slot != 4 || offset_ns < 0.499 || offset_ns > 0.501))
+            fail($sformatf("scan_en_slot4_check: scan_en changed to %b in slot %0d, %0.3f ns after its test_clk edge, only slot 4 at 0.500 ns is timed",
+                           scan_en, tester_slot, offset_ns));
+        last_scan_en = scan_en;
+    end
+
     // Register host
     // Tasks drive a short skew after the clock edge. Verilator applies a
     // non-blocking write made from a task right after @(posedge) before the

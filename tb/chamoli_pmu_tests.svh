@@ -1373,15 +1373,23 @@ task automatic run_testmode();
         #(test_period * 0.3);
         clear_of_edges();
         monitors_on = 1'b0;
-        scan_en = trial[0];
         test_mode = 1'b1;
         for (int n = 0; n < 60; n++) begin
             @(posedge test_clk);
             sample[n] = test_frame;
             #(drive_skew);
             scan_in = {data_word(), 16'(data_word())};
-            if (n == 21 || n == 43)
-                scan_en = ~scan_en;
+
+            // scan_en changes in slot 4 only, and is 0 again before test_mode falls
+            if (n == 3 || n == 23 || n == 43 || n == 58) begin
+                #(0.5 - drive_skew);
+                if (n == 3)
+                    scan_en = trial[0];
+                else if (n == 58)
+                    scan_en = 1'b0;
+                else
+                    scan_en = ~scan_en;
+            end
         end
         first_low = -1;
         for (int n = 0; n < 60 && first_low < 0; n++)
@@ -1410,7 +1418,6 @@ task automatic run_testmode();
         @(negedge test_clk);
         clear_of_edges();
         test_mode = 1'b0;
-        scan_en = 1'b0;
         scan_in = '0;
         repeat (12)
             @(posedge test_clk);

@@ -129,5 +129,6 @@ set_input_delay {*}$outside -min 500 [get_ports scan_en]
 # still shift on that pulse, which the default hold check covers. Groups 0 to
 # 3 pulse in slots 0 to 3, 2.5 ns or more before it, so their hold check is
 # moved one test_clk cycle later.
+# Checked by scan_en_slot4_check in the testbench chamoli_pmu_tb.
 set_multicycle_path -hold -start 1 -from [get_ports scan_en] \
     -to [get_clocks {capture_clk0 capture_clk1 capture_clk2 capture_clk3}]

@@ -72,5 +72,6 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # pin at most 8.7 ns after the lane's edge, which leaves the lane 1.3 ns, and
 # never before that edge, because lane 3 must still take its last shift pulse
 # (the top checks that case through this lane's view).
+# Checked by scan_en_slot4_check in the testbench chamoli_pmu_tb.
 set_input_delay {*}$outside -max 8700 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
