@@ -171,3 +171,13 @@ foreach name $pins position $positions {
 }
 puts [format "floorplan: %d pins on %s over %.1f um" [llength $pins] [join $pin_layers " and "] \
           [expr {[lindex $positions end 0] - [lindex $positions 0 0]}]]
+
+# Pin escape band: no cells in the lowest rows under the pin field. In the
+# fourth route the rows below 12 um held 344 um2 of cells in 364 um2 (1,052
+# HB4 hold cells on the inputs among them), and all 186 of the detailed
+# router's markers lay below 10 um, where the pins' wires turn towards them.
+set band_lx [lindex $positions 0 0]
+set band_ux [lindex $positions end 0]
+odb::dbBlockage_create $block [dbu [expr {min($band_lx, $strip_lx)}]] [dbu $core_ly] \
+    [dbu [expr {max($band_ux, $strip_ux)}]] [dbu [expr {$core_ly + $pin_escape_height}]]
+puts [format "floorplan: pin escape band %.1f um high" $pin_escape_height]

@@ -25,6 +25,8 @@ set pin_length 0.24
 set pin_pitch_tracks 2
 # Free M3 and M5 tracks each side of a strap pair's via stacks
 set pin_strap_clearance 0.1
+# Rows kept free of cells above the pins, 16 rows
+set pin_escape_height 4.32
 
 # Power grid
 set tap_distance 25
