@@ -176,8 +176,8 @@ puts [format "floorplan: %d pins on %s over %.1f um" [llength $pins] [join $pin_
 # fourth route the rows below 12 um held 344 um2 of cells in 364 um2 (1,052
 # HB4 hold cells on the inputs among them), and all 186 of the detailed
 # router's markers lay below 10 um, where the pins' wires turn towards them.
-set band_lx [lindex $positions 0 0]
-set band_ux [lindex $positions end 0]
-odb::dbBlockage_create $block [dbu [expr {min($band_lx, $strip_lx)}]] [dbu $core_ly] \
-    [dbu [expr {max($band_ux, $strip_ux)}]] [dbu [expr {$core_ly + $pin_escape_height}]]
+# The band's rows are removed, so that taps and end caps stay out as well.
+set band_lx [expr {min([lindex $positions 0 0], $strip_lx)}]
+set band_ux [expr {max([lindex $positions end 0], $strip_ux)}]
+cut_rows_at $band_lx $core_ly $band_ux [expr {$core_ly + $pin_escape_height - 0.01}]
 puts [format "floorplan: pin escape band %.1f um high" $pin_escape_height]
