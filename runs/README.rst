@@ -53,6 +53,12 @@ top_route_first      chamoli_pmu  routed        -72.2     -1.96     -11.2      \
 top_route_first      chamoli_pmu  routed ECO    -31.2     -0.11     -11.2      \-        0    6,753
 top_route_first      both         flat timing   -55.5     -0.87     -201.6     \-        \-   \-
 signoff_top_first    chamoli_pmu  sign-off      -8.5      -0.009    -201.6     \-        0    6,753
+rc_fit               both         estimate fit  \-        \-        \-         \-        \-   \-
+ir_second            both         static IR     \-        \-        \-         \-        \-   \-
+route_fourth         merge_lane   global route  +16.1     0         +10.6      \-        \-   4,255
+route_fourth         merge_lane   detail route  \-        \-        \-         \-        186  \-
+top_clock_trials     chamoli_pmu  clock tree    -35.0     \-        -46.9      \-        \-   \-
+top_clock_trials     chamoli_pmu  global route  -70.7     \-        -0.3       \-        \-   \-
 ===================  ===========  ============  ========  ========  =========  ========  ===  ==========
 
 (1) The whole sign-off run of the third route, stopped after 281 s once it
