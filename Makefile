@@ -346,7 +346,8 @@ picture-lane: $(lane_finish)
 
 picture-top: $(top_finish)
 	klayout -zz -r scripts/layout_picture.py -rd def_path=$(BUILD)/chamoli_pmu/6_final.def -rd png_path=runs/chamoli_pmu_final.png \
-	    -rd lefs="$(PICTURE_LEFS) $(abspath $(BUILD)/merge_lane/views/merge_lane.lef)" -rd width=800 -rd height=410
+	    -rd lefs="$(PICTURE_LEFS) $(abspath $(BUILD)/merge_lane/views/merge_lane.lef)" -rd width=800 -rd height=410 \
+	    -rd layers="M3 M4 M5 M6 OUTLINE"
 
 # Sign-off: both levels rebuilt to GDS and views, the signoff command at each
 # level, then the project's own scripts for what the command doesn't measure.

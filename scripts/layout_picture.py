@@ -17,14 +17,17 @@ view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.load_layout(def_path, options, os.path.join(platform, "KLayout", "asap7.lyt"), True)
 
-# Wires from M3 up only, one colour a layer: the rails, pins and cell layers
-# wash the rows out. The DEF reader names its layers after the LEF's.
+# Wires from M3 up by default, one colour a layer: the rails and cell layers
+# wash the rows out. The DEF reader names its layers after the LEF's. A top
+# level's M7 to M9 grid hides everything under it, so its picture names the
+# layers to show (layers="M3 M4 M5 M6 OUTLINE").
 colours = {"M3": 0x3060ff, "M4": 0xff4040, "M5": 0x40c040, "M6": 0xe0c000,
            "M7": 0x40d0d0, "M8": 0xc060c0, "M9": 0xc060c0, "OUTLINE": 0xffffff}
+shown = set(globals().get("layers", " ".join(colours)).split())
 view.clear_layers()
 layout = view.cellview(0).layout()
 for info in layout.layer_infos():
-    if info.name in colours:
+    if info.name in colours and info.name in shown:
         node = lay.LayerPropertiesNode()
         node.source = "%d/%d@1" % (info.layer, info.datatype)
         node.fill_color = colours[info.name]
