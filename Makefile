@@ -1,6 +1,8 @@
 # CHAMOLI-PMU implementation flow, merge_lane first, then chamoli_pmu.
 # A stage reruns when the content of its inputs changes: each stage leaves a
-# stamp named after a hash of its scripts, sources and the stamp before it.
+# stamp named after a hash of its scripts, sources and the stamp before it
+# (the stamp's name, not its path, so that a build folder keeps its stages
+# whatever path names it).
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -14,7 +16,7 @@ export FLOW_HOME THREADS
 
 # Stage keys
 TOOLS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
-key = $(shell (echo '$(2)'; echo '$(sort $(1))'; cat $(sort $(wildcard $(1))) /dev/null) | sha256sum | cut -c1-16)
+key = $(shell (echo '$(2)'; echo '$(patsubst $(BUILD)/%,%,$(sort $(1)))'; cat $(sort $(wildcard $(1))) /dev/null) | sha256sum | cut -c1-16)
 
 # RTL of a level from its design JSON, or all of rtl/ until that exists
 json_list = $(shell $(PYTHON) -c 'import glob, json, sys; d = json.load(open(sys.argv[1])); print(" ".join(f for p in (d.get(sys.argv[2]) or []) for f in sorted(glob.glob(p))))' $(1) $(2))
@@ -94,16 +96,16 @@ LANE_INC := $(call includes,designs/merge_lane.json)
 LANE_FLOW := $(LANE_SCRIPTS)/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl $(LANE_SDC_FILES)
 
 lane_synth := $(BUILD)/merge_lane/stamps/synth.$(call key,$(LANE_RTL) flow/lib/synth.tcl $(LANE_SCRIPTS)/setup.tcl,$(TOOLS))
-lane_floorplan := $(BUILD)/merge_lane/stamps/floorplan.$(call key,$(LANE_FLOW) flow/lib/floorplan.tcl $(LANE_SCRIPTS)/floorplan.tcl $(LANE_SCRIPTS)/pdn.tcl,$(lane_synth))
-lane_place := $(BUILD)/merge_lane/stamps/place.$(call key,$(LANE_FLOW) flow/lib/place.tcl,$(lane_floorplan))
-lane_clock := $(BUILD)/merge_lane/stamps/clock.$(call key,$(LANE_FLOW) flow/lib/clock.tcl flow/lib/clock_tree.tcl $(LANE_SCRIPTS)/clock.tcl,$(lane_place))
-lane_global_route := $(BUILD)/merge_lane/stamps/global_route.$(call key,$(LANE_FLOW) flow/lib/global_route.tcl $(wildcard $(LANE_SCRIPTS)/global_route.tcl),$(lane_clock))
-lane_detail_route := $(BUILD)/merge_lane/stamps/detail_route.$(call key,$(LANE_FLOW) flow/lib/detail_route.tcl,$(lane_global_route))
-lane_eco := $(BUILD)/merge_lane/stamps/eco.$(call key,$(LANE_FLOW) flow/lib/eco.tcl flow/lib/eco_swaps.tcl flow/lib/extract.tcl $(LANE_SCRIPTS)/eco.tcl,$(lane_detail_route))
-lane_finish := $(BUILD)/merge_lane/stamps/finish.$(call key,$(LANE_FLOW) flow/lib/finish.tcl,$(lane_eco))
-lane_gds := $(BUILD)/merge_lane/stamps/gds.$(call key,$(KIT_GDS),$(lane_finish))
-lane_views := $(BUILD)/merge_lane/stamps/views.$(call key,$(LANE_FLOW) flow/lib/views.tcl,$(lane_finish))
-lane_abstract := $(BUILD)/merge_lane/stamps/abstract.$(call key,$(LANE_FLOW) flow/lib/views.tcl,$(lane_place))
+lane_floorplan := $(BUILD)/merge_lane/stamps/floorplan.$(call key,$(LANE_FLOW) flow/lib/floorplan.tcl $(LANE_SCRIPTS)/floorplan.tcl $(LANE_SCRIPTS)/pdn.tcl,$(notdir $(lane_synth)))
+lane_place := $(BUILD)/merge_lane/stamps/place.$(call key,$(LANE_FLOW) flow/lib/place.tcl,$(notdir $(lane_floorplan)))
+lane_clock := $(BUILD)/merge_lane/stamps/clock.$(call key,$(LANE_FLOW) flow/lib/clock.tcl flow/lib/clock_tree.tcl $(LANE_SCRIPTS)/clock.tcl,$(notdir $(lane_place)))
+lane_global_route := $(BUILD)/merge_lane/stamps/global_route.$(call key,$(LANE_FLOW) flow/lib/global_route.tcl $(wildcard $(LANE_SCRIPTS)/global_route.tcl),$(notdir $(lane_clock)))
+lane_detail_route := $(BUILD)/merge_lane/stamps/detail_route.$(call key,$(LANE_FLOW) flow/lib/detail_route.tcl,$(notdir $(lane_global_route)))
+lane_eco := $(BUILD)/merge_lane/stamps/eco.$(call key,$(LANE_FLOW) flow/lib/eco.tcl flow/lib/eco_swaps.tcl flow/lib/extract.tcl $(LANE_SCRIPTS)/eco.tcl,$(notdir $(lane_detail_route)))
+lane_finish := $(BUILD)/merge_lane/stamps/finish.$(call key,$(LANE_FLOW) flow/lib/finish.tcl,$(notdir $(lane_eco)))
+lane_gds := $(BUILD)/merge_lane/stamps/gds.$(call key,$(KIT_GDS),$(notdir $(lane_finish)))
+lane_views := $(BUILD)/merge_lane/stamps/views.$(call key,$(LANE_FLOW) flow/lib/views.tcl,$(notdir $(lane_finish)))
+lane_abstract := $(BUILD)/merge_lane/stamps/abstract.$(call key,$(LANE_FLOW) flow/lib/views.tcl,$(notdir $(lane_place)))
 
 $(lane_synth):
 	$(call yosys_stage,merge_lane,$(LANE_SCRIPTS),$(LANE_RTL),$(LANE_INC))
@@ -204,16 +206,16 @@ LANE_VIEWS := $(wildcard $(BUILD)/merge_lane/views/*)
 LANE_DEF := $(wildcard $(BUILD)/merge_lane/6_final.def)
 
 top_synth := $(BUILD)/chamoli_pmu/stamps/synth.$(call key,$(TOP_RTL) flow/lib/synth.tcl $(TOP_SCRIPTS)/setup.tcl,$(TOOLS))
-top_floorplan := $(BUILD)/chamoli_pmu/stamps/floorplan.$(call key,$(TOP_FLOW) flow/lib/floorplan.tcl $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/pdn.tcl $(TOP_SCRIPTS)/hub_pins.txt $(LANE_VIEWS),$(top_synth))
-top_place := $(BUILD)/chamoli_pmu/stamps/place.$(call key,$(TOP_FLOW) flow/lib/place.tcl,$(top_floorplan))
-top_clock := $(BUILD)/chamoli_pmu/stamps/clock.$(call key,$(TOP_FLOW) flow/lib/clock.tcl flow/lib/clock_tree.tcl flow/lib/clock_balance.tcl $(TOP_SCRIPTS)/clock.tcl,$(top_place))
-top_global_route := $(BUILD)/chamoli_pmu/stamps/global_route.$(call key,$(TOP_FLOW) flow/lib/global_route.tcl $(wildcard $(TOP_SCRIPTS)/global_route.tcl),$(top_clock))
-top_detail_route := $(BUILD)/chamoli_pmu/stamps/detail_route.$(call key,$(TOP_FLOW) flow/lib/detail_route.tcl,$(top_global_route))
-top_eco := $(BUILD)/chamoli_pmu/stamps/eco.$(call key,$(TOP_FLOW) flow/lib/eco.tcl flow/lib/eco_swaps.tcl flow/lib/extract.tcl $(TOP_SCRIPTS)/eco.tcl,$(top_detail_route))
-top_finish := $(BUILD)/chamoli_pmu/stamps/finish.$(call key,$(TOP_FLOW) flow/lib/finish.tcl,$(top_eco))
-top_gds := $(BUILD)/chamoli_pmu/stamps/gds.$(call key,$(KIT_GDS) $(LANE_DEF),$(top_finish))
+top_floorplan := $(BUILD)/chamoli_pmu/stamps/floorplan.$(call key,$(TOP_FLOW) flow/lib/floorplan.tcl $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/pdn.tcl $(TOP_SCRIPTS)/hub_pins.txt $(LANE_VIEWS),$(notdir $(top_synth)))
+top_place := $(BUILD)/chamoli_pmu/stamps/place.$(call key,$(TOP_FLOW) flow/lib/place.tcl,$(notdir $(top_floorplan)))
+top_clock := $(BUILD)/chamoli_pmu/stamps/clock.$(call key,$(TOP_FLOW) flow/lib/clock.tcl flow/lib/clock_tree.tcl flow/lib/clock_balance.tcl $(TOP_SCRIPTS)/clock.tcl,$(notdir $(top_place)))
+top_global_route := $(BUILD)/chamoli_pmu/stamps/global_route.$(call key,$(TOP_FLOW) flow/lib/global_route.tcl $(wildcard $(TOP_SCRIPTS)/global_route.tcl),$(notdir $(top_clock)))
+top_detail_route := $(BUILD)/chamoli_pmu/stamps/detail_route.$(call key,$(TOP_FLOW) flow/lib/detail_route.tcl,$(notdir $(top_global_route)))
+top_eco := $(BUILD)/chamoli_pmu/stamps/eco.$(call key,$(TOP_FLOW) flow/lib/eco.tcl flow/lib/eco_swaps.tcl flow/lib/extract.tcl $(TOP_SCRIPTS)/eco.tcl,$(notdir $(top_detail_route)))
+top_finish := $(BUILD)/chamoli_pmu/stamps/finish.$(call key,$(TOP_FLOW) flow/lib/finish.tcl,$(notdir $(top_eco)))
+top_gds := $(BUILD)/chamoli_pmu/stamps/gds.$(call key,$(KIT_GDS) $(LANE_DEF),$(notdir $(top_finish)))
 
-top_views := $(BUILD)/chamoli_pmu/stamps/views.$(call key,$(TOP_FLOW) flow/lib/views.tcl,$(top_finish))
+top_views := $(BUILD)/chamoli_pmu/stamps/views.$(call key,$(TOP_FLOW) flow/lib/views.tcl,$(notdir $(top_finish)))
 
 $(top_synth):
 	$(call yosys_stage,chamoli_pmu,$(TOP_SCRIPTS),$(TOP_RTL),$(TOP_INC))
