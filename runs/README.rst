@@ -59,8 +59,14 @@ route_fourth         merge_lane   global route  +16.1     0         +10.6      \
 route_fourth         merge_lane   detail route  \-        \-        \-         \-        186  \-
 top_clock_trials     chamoli_pmu  clock tree    -35.0     \-        -46.9      \-        \-   \-
 top_clock_trials     chamoli_pmu  global route  -70.7     \-        -0.3       \-        \-   \-
+route_fifth          merge_lane   global route  -0.4      -0.0004   +11.9      \-        \-   4,247
+route_fifth          merge_lane   routed        -29.3     \-        +5.8       \-        6    4,247
+route_fifth          merge_lane   routed ECO    +5.5      0         +5.8       \-        6    4,247
+signoff_lane_third   merge_lane   sign-off      +5.6 (3)  0         +5.8       \-        6    4,247
 ===================  ===========  ============  ========  ========  =========  ========  ===  ==========
 
 (1) The whole sign-off run of the third route, stopped after 281 s once it
 showed 55 open nets (``route_third.rst``). (2) Setup met in every mode and
 corner in that run, read with those nets open and without their parasitics.
+
+(3) Setup in func and shift; capture mode misses by 241.7 ps on scan_en.

@@ -35,4 +35,15 @@ x = 44.1 and 49.6 um, between y = 10.8 and 13.5 um, just above the band::
                        net4079 and VSS; VSS and net9587; _01337_ and VSS
     Short         M5   net7680 and net10014 at (45.65, 12.28) um
 
-SIGNOFF_SUMMARY
+Sign-off (``signoff_lane_third``) ends with SIGNOFF OPEN: IR is 0.348%
+against the lane's 0.6% share, setup and hold meet in func and shift, and
+the markers, one short, four slew misses and capture mode's scan_en setup
+stay open.
+
+The staggered shift simulation of this lane passes at zero delay and with
+SDF at SS and FF (``scripts/shift_sim.sh --lane-only``; hand-off log in
+``build/handoff/shift_sim/merge_lane.log``)::
+
+    shift_sim: PASS, 11 chains, 5725 bits compared, 0 mismatches, log build/shift_sim_lane/zero_delay/shift_sim.log
+    shift_sim: PASS, 11 chains, 5725 bits compared, 0 mismatches, log build/shift_sim_lane/sdf_SS/shift_sim.log
+    shift_sim: PASS, 11 chains, 5725 bits compared, 0 mismatches, log build/shift_sim_lane/sdf_FF/shift_sim.log
