@@ -63,6 +63,7 @@ route_fifth          merge_lane   global route  -0.4      -0.0004   +11.9      \
 route_fifth          merge_lane   routed        -29.3     \-        +5.8       \-        6    4,247
 route_fifth          merge_lane   routed ECO    +5.5      0         +5.8       \-        6    4,247
 signoff_lane_third   merge_lane   sign-off      +5.6 (3)  0         +5.8       \-        6    4,247
+top_clock_trials     chamoli_pmu  global route  -51.3     \-        -61.7      \-        \-   \-
 ===================  ===========  ============  ========  ========  =========  ========  ===  ==========
 
 (1) The whole sign-off run of the third route, stopped after 281 s once it

@@ -82,6 +82,30 @@ see. They still leave lane outputs into the drain's tap gates
 ``top_route_first`` (-35.0 against +4.6 ps) and we have not traced why
 beyond the worst paths above.
 
+On the fifth lane's views
+-------------------------
+
+At the end of the round the top ran again through global route in the
+flow's own build (``make top-global-route THREADS=4``, commit 96ec879), on
+the views of ``route_fifth``. Every clock mux stood 1.5 um from its gate.
+
+==============  ========  =========  ==========
+stage           WNS (ps)  hold (ps)  cells
+==============  ========  =========  ==========
+placement       -159.6    +21.5      35,891
+clock tree      -30.4     -15.3      40,553
+global route    -51.3     -61.7      41,089
+==============  ========  =========  ==========
+
+Setup at global route misses on lane outputs into the drain's taps
+(``u_lane0`` to ``u_drain.g_tap[0].u_tap.u_main_gate.u_icg``, -51.3 ps), and
+hold on the skip SRAM b's inputs (``u_splitter.dn_index_b[5]_reg`` to
+``u_skip_store.u_sram_b.u_macro``, -61.7 ps) and between the ``doc_b``
+registers of ``u_skip_store`` (-44.9 ps). The placement figure is far below
+the first top's -39.6 ps, on the fifth lane's wider pin field and new views;
+neither it nor the hold misses were traced before the round ended, and this
+top was not routed in detail.
+
 Not done
 --------
 
