@@ -85,7 +85,7 @@ beyond the worst paths above.
 On the fifth lane's views
 -------------------------
 
-At the end of the round the top ran again through global route in the
+The top then ran again through global route in the
 flow's own build (``make top-global-route THREADS=4``, commit 96ec879), on
 the views of ``route_fifth``. Every clock mux stood 1.5 um from its gate.
 
@@ -103,7 +103,7 @@ hold on the skip SRAM b's inputs (``u_splitter.dn_index_b[5]_reg`` to
 ``u_skip_store.u_sram_b.u_macro``, -61.7 ps) and between the ``doc_b``
 registers of ``u_skip_store`` (-44.9 ps). The placement figure is far below
 the first top's -39.6 ps, on the fifth lane's wider pin field and new views;
-neither it nor the hold misses were traced before the round ended, and this
+neither it nor the hold misses have been traced, and this
 top was not routed in detail.
 
 Not done
