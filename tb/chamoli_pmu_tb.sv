@@ -664,8 +664,9 @@ module chamoli_pmu_tb;
 
     // scan_en timing
     // Capture mode times a change of scan_en only from 0.5 ns after the rising
-    // test_clk edge of slot 4, and the scan_en hold exceptions of both capture
-    // SDCs rest on it. Any other change, or scan_en high in mission mode, fails.
+    // test_clk edge of slot 4. The scan_en budgets of both capture SDCs and the
+    // top's hold multicycle rest on it. Any other change, or scan_en high in
+    // mission mode, fails.
     always @(scan_en or test_mode) begin : scan_en_slot4_check
         real offset_ns;
         offset_ns = $realtime - slot_edge_ns;

@@ -119,12 +119,9 @@ proc lane_latencies {} {
     return $latencies
 }
 
-if {[catch {balance_clock_groups {core_clk reg_clk} 1 12e-12 \
-               {core_clk u_test_clkgen.u_clk_mux_core.u_mux/Y reg_clk u_test_clkgen.u_clk_mux_reg.u_mux/Y} \
-               lane_latencies} message]} {
-    puts $::errorInfo
-    flow_fail "clock group balance: $message"
-}
+balance_clock_groups {core_clk reg_clk} 1 12e-12 \
+    {core_clk u_test_clkgen.u_clk_mux_core.u_mux/Y reg_clk u_test_clkgen.u_clk_mux_reg.u_mux/Y} \
+    lane_latencies
 
 foreach name $fixed_clock_cells {
     [$block findInst $name] setPlacementStatus PLACED

@@ -1,6 +1,7 @@
 # Clock muxes beside their group gates: group 0's core and reg muxes either
 # side of its gate, each lane's mux beside its own. A mux that the clock
-# stage's repairs moved goes back, ahead of the repairs and the fresh route.
+# stage moved after releasing it goes back, ahead of the repairs and the
+# fresh route.
 set block [ord::get_db_block]
 set mux_sides [list u_group_gate0 {u_clk_mux_core -1.5 u_clk_mux_reg 1.5}]
 for {set index 0} {$index < 4} {incr index} {

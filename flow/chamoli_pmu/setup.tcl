@@ -60,9 +60,9 @@ set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 # The band is about a fifth full, but the distributor, drain and splitter
 # crowd its centre beside the stream pins. At 0.6 the centre overflowed on
 # M2, M4 and M6 in global routing (734 gcells at x of 200 to 280 um).
+set place_density 0.40
 # Distance of each tie cell from its load
 set tie_separation 1.0
-set place_density 0.40
 
 # Routing
 set min_routing_layer M2

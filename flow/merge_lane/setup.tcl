@@ -51,9 +51,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* *_SL}
 # the placement's long-wire buffers (a -300 ps trial of the lane).
 set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 # A site of padding on each side takes the placed area to 69% of the rows
+set place_density 0.70
 # Distance of each tie cell from its load
 set tie_separation 1.0
-set place_density 0.70
 
 # Routing
 set min_routing_layer M2
