@@ -106,6 +106,79 @@ the first top's -39.6 ps, on the fifth lane's wider pin field and new views;
 neither it nor the hold misses have been traced, and this
 top was not routed in detail.
 
+Tracing the fifth lane's top
+----------------------------
+
+Read on that top's ``5_1_grt.odb`` with the global-route estimate, the
+lanes sat far behind the top's flops at SS::
+
+    core_clk flops (9,956)   mean 803.9 ps, 722.4 to 904.2
+    u_lane0..3/clk           680.3  741.8  730.3  654.6 ps
+    lane view insertion      300.7 ps
+
+so each lane's mean came 150 to 240 ps after the top's. The tree builder
+had balanced the core_clk trunk to the five clock muxes against the core
+mux's register tree, with 24 ``delaybuf`` cells before the lane muxes (about
+250 ps), and the group balance then added four buffers behind each lane mux,
+since it counts every lane from its own mux. Both paid for the same
+difference. The lane outputs into the drain taps (-51.3 ps) were the
+visible cost, and the top-to-lane paths had the time.
+
+The SRAM b hold miss came from its clock pin. ``join_nearest_leaf`` had put
+the macro's 25 fF clock pin on a register leaf 30 um away, which left 17
+flops and the SRAM on one BUFx8 and gave the far flops 267 ps of slew and
+87 ps of wire delay. The ``doc_b`` hold misses are the same leaf.
+
+The clock stage now takes the trunk's delay buffers out, brings the five
+mux inputs to one arrival (within 12 ps, 6 buffers), and only then balances
+the groups behind the muxes. Each skip SRAM gets a leaf buffer of its own
+beside its clock pin, on the net above the nearest leaf. The flow SDC also
+times the reset assertion to the stream handshakes with the clear arcs on,
+and the clock stage gives test_clkgen's scan_en loads a buffer of their own
+on the root of the scan_en tree (2 loads), since the flow can't time that
+path with test_mode at 0.
+
+These trials ran in a scratch build from the fifth top's ``3_place.odb`` at
+6 threads. Two earlier attempts stopped: with the clear arcs on and no
+false paths, core_rst_n reached ``reg_rdata`` through the reg_clk domain's
+clear pins (-1,880 ps), and a scan_en branch made by database edits in the
+global-route hook stopped the resizer on ``EST-0104`` (inconsistent
+parasitics), so the branch moved to the clock stage.
+
+=========================  =========  =========  ==========  ===============
+trial, stage               WNS (ps)   hold (ps)  TNS (ns)    balance buffers
+=========================  =========  =========  ==========  ===============
+fifth lane's top, clock    -30.4      -15.3      -1.06       20
+same, global route         -51.3      -61.7      -2.03       \-
+by clock, clock            -118.7     +13.2      -13.71      26
+same, global route         -193.5     -1.8       -4.97       \-
+by gate, clock             -104.8     +13.0      -11.87      595
+same, global route         -167.6     +0.9       -2.15       \-
+=========================  =========  =========  ==========  ===============
+
+In both trials the worst paths at global route are scan_en into lanes 3 and
+2 (-193.5 and -172.9 ps by clock, -167.6 and -112.2 ps by gate). The fifth
+lane's view asks for scan_en about 1.24 ns before its clock, the tree that
+missed the lane's own capture check, and the sixth lane's budget of 870 ps
+takes about 370 ps off that. Beside them, by clock left the distributor's
+``stage_above`` registers into the tap 3 gate copies at -94.2 ps (the
+registers behind a split gate clocked about 90 ps after the mean, the gates
+about 100 ps before it) and ``lane_tile_start[3]_reg`` into lane 3 at
+-72.9 ps. By gate, with every clock gate's flops as a group of their own
+behind the aligned muxes, the worst other paths are ``s_axis_b_tvalid``
+into ``u_tile_control`` (-45.7 ps), core_rst_n to ``m_axis_tvalid``
+(-45.5 ps, 670 to 687 ps in ``top_route_first``), ``lane_tile_start[3]_reg``
+into lane 3 (-40.1 ps) and a tap gate's enable (-32.9 ps). The top is built
+by gate from here. In the first by-gate trial the mux inputs were aligned by
+buffers beside the trunk's driver and the core mux saw 145 ps of slew; here
+the trunk's own buffers are gone and the core mux's input ends at 63.6 ps.
+
+At the by-clock trial's clock stage the top's core_clk flops still spread
+from 748.5 to 929.8 ps (5% to 95%: 779.0 to 848.5 ps). The late tail is
+ungated flops at lane 3's taps (``lane_rst_n[3]_reg``, ``lane_tile_start[3]_reg``)
+on far leaves of the ungated tree, which no group balance moves. It is not
+fixed.
+
 Not done
 --------
 

@@ -11,13 +11,20 @@ source [file join [file dirname [info script]] func.sdc]
 set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports scan_in*]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
 
+# test_mode is static in every sign-off mode and timed here only so that the
+# repairs reach the SRAM guard
+set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports test_mode]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports test_mode]
+
 # scan_en changes only in the last slot of a frame, after group 4's pulse, and
-# every sign-off mode holds it constant. It must reach every scan flop before
-# the next frame's first pulse, about 1.5 ns later, of which the lane keeps
-# 1.3 ns. Given 5 ns, its 5,000 loads were driven through a string of
-# long-wire buffers that missed the capture pulse at SS in the shift
-# simulation. Its minimum stays at 0 for hold.
-set_input_delay {*}[at_mean_arrival core_clk] -max -300 [get_ports scan_en]
+# every sign-off mode but capture holds it constant. Capture mode times it
+# from the tester's change 8.7 ns into the 10 ns frame, with 300 ps of
+# uncertainty, which leaves 1,000 ps to every SE pin. Here core_clk's 30 ps
+# of uncertainty and a budget of 100 ps leave 870 ps, the rest being margin
+# for extraction. With -300 ps the repairs built a tree of 1,242 ps that
+# missed capture by 242 ps (signoff_lane_third). Its minimum stays at 0 for
+# hold.
+set_input_delay {*}[at_mean_arrival core_clk] -max 100 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 
 # Capture mode lets the tap inputs change 50 ps before the mean and wants the

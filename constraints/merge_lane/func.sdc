@@ -7,8 +7,12 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Mode
 # test_mode is static and 0 in mission mode, so the shift guard on the SRAM
-# enables is off.
-set_case_analysis 0 [get_ports test_mode]
+# enables is off. The flow's copy leaves it free, since under the constant
+# the repairs skipped the guard's nets, and one of them reached 0.376 ns of
+# slew at four SRAM enables in test mode (signoff_lane_third).
+if {![info exists ::flow_scan_free]} {
+    set_case_analysis 0 [get_ports test_mode]
+}
 # scan_en is 0 in mission mode, so scan flops take their functional data and
 # clock gates follow their own enables.
 # The flow's copy (flow.sdc) leaves scan_en and scan_in free instead, so that

@@ -86,10 +86,72 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+source [file join $flow_dir lib clock_balance.tcl]
+
+# Trunk to the clock muxes
+# The tree builder balances the core_clk trunk to the five muxes against the
+# core mux's register tree, so it delayed the lane muxes by about 250 ps,
+# and the group balance below, which counts each lane from its own mux, then
+# put the lanes 150 to 240 ps after the top's flops (global route on
+# route_fifth's views). The trunk's delay buffers come out, and the mux
+# inputs are balanced among themselves instead.
+proc remove_trunk_delay {net} {
+    set removed 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        if {[string match delaybuf_* [$inst getName]]} {
+            foreach load [$out getITerms] {
+                if {[$load isInputSignal]} {
+                    $load disconnect
+                    $load connect $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out
+            incr removed
+            incr removed [remove_trunk_delay $net]
+            break
+        }
+        incr removed [remove_trunk_delay $out]
+    }
+    return $removed
+}
+set trunk [[$block findBTerm core_clk] getNet]
+puts "clock: [remove_trunk_delay $trunk] delay buffers taken off the core_clk trunk"
+
+# SRAM clocks
+# Joined to a register leaf, a skip SRAM's clock pin (25 fF) slowed its leaf
+# to 267 ps of slew and put the leaf's flops 87 ps late, which broke hold at
+# the SRAM and between those flops. Each SRAM pin gets a leaf buffer of its
+# own beside it, on the net above the nearest leaf.
 join_nearest_leaf $sram_clocks
+foreach {iterm original} $sram_clocks {
+    set leaf [$iterm getNet]
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    lassign [$iterm getAvgXY] found x y
+    set macro [$iterm getInst]
+    set box [$macro getBBox]
+    set offset [dbu [expr {$macro_halo + 2.0}]]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - $offset}]
+    } else {
+        set x [expr {[$box xMax] + $offset}]
+    }
+    set buffer [insert_clock_buffer [list $iterm] [[$leaf_buffer getMaster] getName] \
+        clkbuf_sram_[incr ::clock_balance_buffers] $x $y]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    puts "clock: [$macro getName]/clk on its own leaf [$buffer getName]"
+}
 
 # Group alignment
-source [file join $flow_dir lib clock_balance.tcl]
 # Every group's flops must arrive the same time after its mux, so that the
 # lanes meet the top's flops in mission mode and every group keeps its slot
 # in test. Each lane counts the insertion delay of its own view.
@@ -119,10 +181,106 @@ proc lane_latencies {} {
     return $latencies
 }
 
-balance_clock_groups {core_clk reg_clk} 1 12e-12 \
+# Mux inputs first: core_clk must reach the five muxes together
+proc mux_inputs {} {
+    set inputs {}
+    foreach mux {u_clk_mux_core u_clk_mux_lane0 u_clk_mux_lane1 u_clk_mux_lane2 u_clk_mux_lane3} {
+        set name u_test_clkgen.$mux.u_mux
+        dict set inputs $mux [list [pin_arrival [get_pins $name/A1]] [[cell_of $name] findITerm A1]]
+    }
+    return $inputs
+}
+balance_clock_groups {} 1 12e-12 {} mux_inputs
+
+balance_clock_groups {core_clk reg_clk} 0 12e-12 \
     {core_clk u_test_clkgen.u_clk_mux_core.u_mux/Y reg_clk u_test_clkgen.u_clk_mux_reg.u_mux/Y} \
     lane_latencies
 
 foreach name $fixed_clock_cells {
     [$block findInst $name] setPlacementStatus PLACED
 }
+
+# Branch of scan_en to test_clkgen
+# test_clkgen samples scan_en on the falling test_clk edge 0.5 ns after the
+# tester changes it, which capture mode times with 300 ps of uncertainty.
+# Through the tree built for the scan flops it took 352 ps at SS
+# (top_route_first). The flow can't time that path, because test_mode is 0
+# in its constraints, so the cells that bring scan_en to the frame and gate
+# enable registers get a buffer of their own on the tree's root.
+proc scan_en_tree {} {
+    set root [[[ord::get_db_block] findBTerm scan_en] getNet]
+    set nets [dict create [$root getName] $root]
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL" && ![dict exists $nets [$out getName]]} {
+                dict set nets [$out getName] $out
+                lappend queue $out
+            }
+        }
+    }
+    return $nets
+}
+
+proc scan_en_loads {iterm tree depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    if {[dict exists $tree [$net getName]]} {
+        return [list $iterm]
+    }
+    set driver [$net getFirstOutput]
+    if {$depth == 0 || $driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+        return {}
+    }
+    set loads {}
+    foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal]} {
+            lappend loads {*}[scan_en_loads $input $tree [expr {$depth - 1}]]
+        }
+    }
+    return $loads
+}
+
+set scan_en_nets [scan_en_tree]
+set branch_loads {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_test_clkgen\.(frame_shift_reg|u_group_gate[0-9]\.enable_reg)$} [$inst getName]]} {
+        lappend branch_loads {*}[scan_en_loads [$inst findITerm D] $scan_en_nets 4]
+    }
+}
+set branch_loads [lsort -unique $branch_loads]
+if {[llength $branch_loads] == 0} {
+    flow_fail "no scan_en load found before test_clkgen's frame and gate enable registers"
+}
+set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+if {![string match BUF* [[$port_buffer getMaster] getName]]} {
+    flow_fail "scan_en has no port buffer"
+}
+set sum_x 0
+set sum_y 0
+foreach iterm $branch_loads {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set count [llength $branch_loads]
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_en_clkgen_buffer]
+$branch setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+$branch setPlacementStatus PLACED
+set branch_net [odb::dbNet_create $block scan_en_clkgen]
+foreach iterm $branch_loads {
+    $iterm disconnect
+    $iterm connect $branch_net
+}
+[$branch findITerm A] connect [[$port_buffer findITerm Y] getNet]
+[$branch findITerm Y] connect $branch_net
+puts "clock: scan_en branch to test_clkgen for $count loads"
