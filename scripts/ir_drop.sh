@@ -123,7 +123,7 @@ if [[ " $workloads " == *" func "* ]] && [ -z "$activity" ]; then
     if [ -z "$window" ]; then
         verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module chamoli_pmu_tb -Itb \
             -Mdir "$sim/rtl" -j "$threads" --threads 1 "$sim/cells.v" scripts/ir/clock_gate_cells.v \
-            tb/macros/*.v rtl/*.v tb/chamoli_pmu_tb.sv > "$sim/rtl_build.log" 2>&1 || fail "see $sim/rtl_build.log"
+            tb/macros/*.v tb/result_bank_check.v rtl/*.v tb/chamoli_pmu_tb.sv > "$sim/rtl_build.log" 2>&1 || fail "see $sim/rtl_build.log"
         "$sim/rtl/Vchamoli_pmu_tb" +test=workload +period_ns=1.0 > "$sim/rtl_workload.log" 2>&1 || true
         grep -q "^BENCH PASS" "$sim/rtl_workload.log" || fail "the RTL workload run failed, see $sim/rtl_workload.log"
         start_ns=$(awk '/^FIGURE steady_start_ns/ {print $3}' "$sim/rtl_workload.log")
@@ -141,7 +141,7 @@ if [[ " $workloads " == *" func "* ]] && [ -z "$activity" ]; then
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --trace-saif --trace-underscore \
         --top-module workload_window -Itb -Mdir "$sim/gate" -j "$threads" --threads 1 \
         -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
-        "$sim/cells.v" "$sim/physical_cells.v" scripts/ir/clock_gate_cells.v tb/macros/*.v \
+        "$sim/cells.v" "$sim/physical_cells.v" scripts/ir/clock_gate_cells.v tb/macros/*.v tb/result_bank_check.v \
         "$sim/merge_lane.v" "$sim/chamoli_pmu.v" tb/chamoli_pmu_tb.sv scripts/ir/workload_window.sv \
         > "$sim/gate_build.log" 2>&1 || fail "see $sim/gate_build.log"
     "$sim/gate/Vworkload_window" +test=workload +period_ns=1.0 +window_start_ns="$start_ns" \

@@ -167,7 +167,7 @@ run() {
         flags+=(-gspecify)
     fi
     iverilog -g2012 "${flags[@]}" -o "$work/sim.vvp" -s shift_tb -I "$work" "${defines[@]}" \
-        "$tools/shift_tb.v" "$work/cells.v" $top "$lane" > "$work/compile.log" 2>&1
+        "$tools/shift_tb.v" "$work/cells.v" tb/result_bank_check.v $top "$lane" > "$work/compile.log" 2>&1
     echo "step compile exit $?" >> "$steps"
     if [ -f "$work/sim.vvp" ]; then
         timeout "$timeout" vvp -n "$work/sim.vvp" -sdf-warn > "$work/sim.log" 2>&1

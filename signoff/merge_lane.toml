@@ -28,7 +28,7 @@ model = ["tb/macros/fakeram7_64x256.v"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.v"]
+model = ["tb/result_bank_check.v", "tb/macros/fakeram_256x128.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,5 +1,6 @@
 // Behavioural model of the kit's fakeram_256x128 macro (256 words of 128 bits).
-// Read before write; rd_out holds while ce_in is low.
+// Read before write; rd_out holds while ce_in is low. Each instance carries
+// the result banks' read order check.
 module fakeram_256x128 (
     input  wire         clk,
     input  wire         ce_in,
@@ -18,5 +19,12 @@ module fakeram_256x128 (
                 mem[addr_in] <= wd_in;
         end
     end
+
+    result_bank_check u_check (
+        .clk     (clk),
+        .ce_in   (ce_in),
+        .we_in   (we_in),
+        .addr_in (addr_in)
+    );
 
 endmodule
