@@ -409,9 +409,13 @@ times anyway. The top counts from ``test_clk`` as in the table. The lane has
 no ``test_clk`` and gets a budget against its own clock. The change reaches
 its pin at most 8.7 ns after the frame's edge at its flops, which leaves the
 lane 1.3 ns and the top 0.2 ns for the wire from the west edge, and never
-before that edge. The flow SDCs give ``scan_en`` the same 1.5 ns at the top
-and 1.3 ns in the lane, but against ``core_clk`` with its 30 ps of
-uncertainty, so they leave the path 270 ps more than sign-off does.
+before that edge. The lane's flow SDC gives ``scan_en`` 870 ps against
+``core_clk``, 130 ps inside capture's 1,000 ps, as a margin for extraction.
+The top's flow SDC still gives it 1.5 ns against ``core_clk``, and the top's
+flow can't time the path into ``test_clkgen`` at all, because ``test_mode`` is
+0 there. The clock stage therefore gives the cells in front of
+``frame_shift`` and the gate enables a buffer of their own on the root of the
+``scan_en`` tree, and capture mode's sign-off run is the check.
 
 Resets
 ------

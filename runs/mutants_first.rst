@@ -84,3 +84,28 @@ The top now catches 28 of 30 (93.3%) and 20 of 20 in control logic; the lane
 * lane survivor 109, ``u_merge.u_prefetch_a.rst_n`` stuck at 1: a new
   ``reset`` case (five core resets 700 to 1,500 cycles into a full OR tile,
   each followed by a good tile) does not catch it.
+
+Result-bank read order
+----------------------
+
+Survivor 13 is now caught by a check inside the ``fakeram_256x128`` model
+(``tb/result_bank_check.v``). A result bank is read only as the drain asks:
+at row 0 or at the row after the last read, at the next row in the cycle
+after a read, and at row 0 first after a write. Any other read stops the
+run. From ``signoff run --only mutants -j 2``::
+
+    13,all,caught,test=testmode: ERROR at 55.500 ns: ...u_lane3.u_result0.u_macro.u_check:
+        result bank read at row 0 in the cycle after row 0
+
+The top then catches 30 of 30 and 20 of 20. A scratch copy of the RTL with
+``ce_q`` loading 1 outside reset failed all 12 bench runs and the Icarus
+x-check the same way. The check is plain Verilog so that the Icarus and
+Verilator scripts compile it, and that costs it three things. It can't see
+its lane's other bank, so a single stray read at row 0 or at the row after
+the last read passes. It has no bench hook to arm it, so it arms itself
+after 48 cycles at one clock period with no write and the address at row 0,
+and stands down when the period changes (a switch to or from the test
+clocks). The shortest quiet stretch after a reset in the bench's runs was
+157 cycles, and the mission-mode gaps between scan phases 24 and 31, so 48
+is tuned to this bench; if a future bench never gives 48 such cycles, the
+check stays silent. It stops at the first error instead of counting.
