@@ -57,6 +57,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* *_SL}
 # more delay for their area than buffers. Freed for every repair, they became
 # the placement's long-wire buffers (a -300 ps trial of the lane).
 set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
+# A site kept free each side of a hold cell when it is legalised, which the
+# top's 23% utilization affords
+set hold_cell_padding 1
 # The band is about a fifth full, but the distributor, drain and splitter
 # crowd its centre beside the stream pins. At 0.6 the centre overflowed on
 # M2, M4 and M6 in global routing (734 gcells at x of 200 to 280 um).

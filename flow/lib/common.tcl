@@ -84,12 +84,10 @@ proc repair_hold {} {
     repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
     if {[llength $cells] > 0} {
         set_dont_use $cells
-
-        # Hold cells keep a free site each side in the legalisation that
-        # follows. Packed without it, the lane's input hold cells filled the
-        # rows above the pin field to 97%, where the router left its last
-        # markers beside the strap via stacks (route_fifth).
-        set_placement_padding -masters $::hold_cells -left 1 -right 1
+        if {$::hold_cell_padding > 0} {
+            set_placement_padding -masters $::hold_cells \
+                -left $::hold_cell_padding -right $::hold_cell_padding
+        }
     }
 }
 

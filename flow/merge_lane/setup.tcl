@@ -50,6 +50,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* *_SL}
 # more delay for their area than buffers. Freed for every repair, they became
 # the placement's long-wire buffers (a -300 ps trial of the lane).
 set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
+# Sites kept free each side of a hold cell when it is legalised. One took
+# the rows above the pin field from 97% to 90% full, but the sixth route,
+# which also had the new scan_en budget, stood at 1,279 markers after 16
+# iterations of the detailed router, where the third stood at 38, and was
+# stopped. The padding is left out here.
+set hold_cell_padding 0
 # A site of padding on each side takes the placed area to 69% of the rows
 set place_density 0.70
 # Distance of each tie cell from its load
