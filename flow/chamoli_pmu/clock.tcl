@@ -207,6 +207,9 @@ foreach name $fixed_clock_cells {
 # (top_route_first). The flow can't time that path, because test_mode is 0
 # in its constraints, so the cells that bring scan_en to the frame and gate
 # enable registers get a buffer of their own on the tree's root.
+# The tree is followed through buffers only. Followed through inverters too,
+# it gave an inverted load the true scan_en, and the top's second route then
+# lost three result packets in the gate-level capture test.
 proc scan_en_tree {} {
     set root [[[ord::get_db_block] findBTerm scan_en] getNet]
     set nets [dict create [$root getName] $root]
@@ -216,7 +219,7 @@ proc scan_en_tree {} {
         set queue [lrange $queue 1 end]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
                 continue
             }
             set out [[$inst findITerm Y] getNet]
