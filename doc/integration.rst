@@ -341,29 +341,30 @@ it is taken as the first beat of a new tile.
 Sign-off status
 ---------------
 
-No level has ``SIGNOFF PASS`` yet. The lane's last whole run ended OPEN with
-routing, LVS, electrical and IR open (``runs/signoff_lane_second.rst``), and
-the top's ended OPEN with every miss on the pending list
-(``runs/signoff_top_first.rst``). The hand-off views therefore come from the
+No level has ``SIGNOFF PASS`` yet. The lane's last whole run ends with only
+its routing class open (``runs/signoff_lane_fourth.rst``), and the top's last
+run was made on a top built on the previous lane's views
+(``runs/signoff_top_second.rst``). The hand-off views therefore come from the
 best routed databases, and each miss stands in ``signoff/pending`` with its
 figure.
 
 =======================================  ========  ======================================================  ============================
 item                                     state     figure                                                  record
 =======================================  ========  ======================================================  ============================
-lane setup and hold, every mode          closed    +5.5 ps setup, +7.8 ps hold                             signoff_lane_second
-lane shift simulation                    closed    pass at zero delay, SS and FF                           signoff_lane_second
+lane setup and hold, every mode          closed    +2.9 ps setup, +8.9 ps hold                             signoff_lane_fourth
+lane slew and IR                         closed    every pin within 0.32 ns, IR 0.35%                      signoff_lane_fourth
+lane shift simulation                    closed    pass at zero delay, SS and FF                           route_seventh
 IR, both levels added, own script        closed    see *Power*                                             ir_second
-SLVT share, hold-buffer area             closed    0.1%, 6.95% over both levels                            top_route_first
-lane routing and LVS                     open      8 M3 markers, 2 of them shorts to VDD                   signoff_lane_second
-lane input-wire slew                     open      0.358 ns at 16 D pins against 0.32 ns                   signoff_lane_second
-lane IR at the workload (sign-off)       open      0.623% on VSS against 0.6%                              signoff_lane_second
-top setup                                open      -8.5 ps at one stream input                             signoff_top_first
-top hold                                 open      -11.2 ps at a skip SRAM address, and -202 ps in         signoff_top_first
-                                                   shift and capture between group 0's two clock
-                                                   branches
-top shift simulation with SDF            open      300 of 34,680 bits fail, groups 0 and 1                 top_route_first
-flat timing and clock skew               open      ``core_clk`` skew 154.8 ps at SS against 100 ps         top_route_first
-top slew, tie fan-out, port buffer       open      6.87 ns from one TIELO, 11 clock pins over 60 ps at     signoff_top_first
-                                                   TT, ``test_frame`` unbuffered
+reset assertion to the handshakes        closed    481.8 to 502.7 ps against 550 ps at SS                  top_route_second
+group offsets in test                    closed    1.894 to 2.133 ns against 2.0 +- 0.2 ns                 top_route_second
+lane routing, LVS and DRC                open      5 router markers, one M5 short, one V4 spacing          signoff_lane_fourth
+top setup                                open      -4.2 ps at stream inputs, -55.3 ps in capture at        signoff_top_second
+                                                   test_clkgen
+top hold                                 open      -19.1 ps on a scan path, -37.1 ps in shift, -74.1 ps    signoff_top_second
+                                                   in capture on scan_en into lane 3
+top gate-level test mode and shift       open      an inverted scan_en load at test_clkgen in that         signoff_top_second
+simulation                                         build, fixed in the flow and not rebuilt
+flat timing and clock skew               open      -45.8 ps top to lane; ``core_clk`` skew 181.9 ps at SS  top_route_second
+top slew, clock-pin slew, IR             open      3.35 ns at test-mode logic, 80.0 ps at 18 clock pins    signoff_top_second
+                                                   at TT, IR 1.815% against 1.8%
 =======================================  ========  ======================================================  ============================

@@ -64,6 +64,15 @@ route_fifth          merge_lane   routed        -29.3     \-        +5.8       \
 route_fifth          merge_lane   routed ECO    +5.5      0         +5.8       \-        6    4,247
 signoff_lane_third   merge_lane   sign-off      +5.6 (3)  0         +5.8       \-        6    4,247
 top_clock_trials     chamoli_pmu  global route  -51.3     \-        -61.7      \-        \-   \-
+top_clock_trials     chamoli_pmu  global route  -167.6    -2.15     +0.9       \-        \-   \-
+route_sixth          merge_lane   global route  -31.9     -0.06     +8.2       \-        \-   \-
+route_sixth          merge_lane   detail route  \-        \-        \-         \-        (5)  \-
+route_seventh        merge_lane   global route  +12.3     0         +8.5       \-        \-   4,248
+route_seventh        merge_lane   routed ECO    +5.5      0         +8.9       \-        5    4,248
+signoff_lane_fourth  merge_lane   sign-off      +2.9      0         +8.9       \-        5    4,248
+top_route_second     chamoli_pmu  global route  -125.9    -2.36     -1.2       \-        \-   6,910
+top_route_second     chamoli_pmu  routed ECO    -11.2     -0.01     -20.3      \-        0    6,910
+signoff_top_second   chamoli_pmu  sign-off      -55.3(4)  -0.22     -74.1      \-        0    6,910
 ===================  ===========  ============  ========  ========  =========  ========  ===  ==========
 
 (1) The whole sign-off run of the third route, stopped after 281 s once it
@@ -71,3 +80,8 @@ showed 55 open nets (``route_third.rst``). (2) Setup met in every mode and
 corner in that run, read with those nets open and without their parasitics.
 
 (3) Setup in func and shift; capture mode misses by 241.7 ps on scan_en.
+
+(4) Capture mode, scan_en into test_clkgen; func setup -4.2 ps. The top of
+``top_route_second`` stands on the fifth lane's views.
+
+(5) Stopped at 1,279 markers after 16 iterations.

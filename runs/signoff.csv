@@ -26,15 +26,15 @@ merge_lane,bench_lopsided_tile_cycles,671
 merge_lane,bench_steady_end_ns,7050
 merge_lane,bench_steady_start_ns,1317
 merge_lane,bench_union_tile_cycles,862
-merge_lane,cell_area_um2,4246.99
+merge_lane,cell_area_um2,4247.68
 merge_lane,core_area_um2,20196.5
 merge_lane,die_area_um2,20698
 merge_lane,excepted_endpoints,0
 merge_lane,exceptions,6
-merge_lane,hold_slack_ns,0.005847
+merge_lane,hold_slack_ns,0.008931
 merge_lane,period_ns,1
-merge_lane,power_mw,56.8922
-merge_lane,setup_slack_ns,-0.241729
+merge_lane,power_mw,56.9256
+merge_lane,setup_slack_ns,0.002948
 merge_lane,synth_cells,20917
 merge_lane,timed_endpoints,39769
-merge_lane,wire_length_um,364052
+merge_lane,wire_length_um,363129
