@@ -268,16 +268,13 @@ set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getI
 if {![string match BUF* [[$port_buffer getMaster] getName]]} {
     flow_fail "scan_en has no port buffer"
 }
-set sum_x 0
-set sum_y 0
+set placed_loads {}
 foreach iterm $branch_loads {
     lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    lappend placed_loads [list $iterm $x $y]
 }
-set count [llength $branch_loads]
 set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_en_clkgen_buffer]
-$branch setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+$branch setLocation {*}[centre_of $placed_loads]
 $branch setPlacementStatus PLACED
 set branch_net [odb::dbNet_create $block scan_en_clkgen]
 foreach iterm $branch_loads {
@@ -286,4 +283,4 @@ foreach iterm $branch_loads {
 }
 [$branch findITerm A] connect [[$port_buffer findITerm Y] getNet]
 [$branch findITerm Y] connect $branch_net
-puts "clock: scan_en branch to test_clkgen for $count loads"
+puts "clock: scan_en branch to test_clkgen for [llength $branch_loads] loads"
