@@ -353,7 +353,10 @@ returns exactly one result packet per tile on ``dr_*``, ending with
 ``dr_last``. A tile without results gives one beat with ``dr_mask`` = 0 and
 ``dr_last`` = 1. ``lane_overflow`` is 1 in the cycle where the ``dr_last``
 beat is offered if that tile lost a write, and 0 otherwise. ``lane_idle`` is
-0 during reset. A lane stores both lists of a tile in 256 words of four entries, list A
+0 during reset, and ``ld_a_ready`` and ``ld_b_ready`` are 0 from the second
+``clk`` edge with ``rst_n`` low, so a lane takes no load beat from the third
+edge of its reset on (checked by the lane's own bench, ``merge_lane_tb``).
+A lane stores both lists of a tile in 256 words of four entries, list A
 from the bottom and list B from the top, one word per beat that holds an
 entry. A word that would reach the other list's words is dropped and the
 tile is flagged. The top gives an entry to lane j where j is the number of

@@ -109,3 +109,43 @@ clocks). The shortest quiet stretch after a reset in the bench's runs was
 157 cycles, and the mission-mode gaps between scan phases 24 and 31, so 48
 is tuned to this bench; if a future bench never gives 48 such cycles, the
 check stays silent. It stops at the first error instead of counting.
+
+Lane survivor 109
+-----------------
+
+The mutant's name points at the list A prefetch, but ``u_merge.u_prefetch_a.rst_n``
+is only the name that synthesis gave the lane's registered reset net
+(``reset_n`` in ``rtl/merge_lane.v``). The mutation sits in one use of that
+net, the reset branch at ``rtl/lane_load.v:236``, and only in the logic of
+``u_load.b_ready``, as the mutated netlist shows::
+
+    assign _0713_ = _1589_ | _0759_[109];    // _1589_ <= rst_n
+    assign _0234_ = _0713_ & _1106_;
+    _1633_ <= _0234_;  assign ld_b_ready = _1633_ | _0759_[53];
+
+So ``ld_b_ready`` stays 1 for one more edge of a lane reset, and no other
+state survives. From the top this can never be seen. The tap's ``out_valid``
+is cleared by the top's own reset an edge before the lane's, and no beat can
+reach the tap again before the lane has left reset and been started anew.
+A scratch print in a hand-mutated copy fired 7 times in the bench's
+``reset`` run, always with ``ld_b_valid`` at 0.
+
+The lane now has a bench of its own, ``tb/merge_lane_tb.sv``, for what its
+ports allow and the top never drives. It starts a tile, offers list B beats
+without a break, lowers ``rst_n`` in mid-load, and fails on any load beat
+taken from the third ``clk`` edge of the reset on (the rule is in the
+interface description, *Partition ports*). It passes on the RTL and failed
+on the hand-mutated copy at edge 3. Added to the lane's configuration as an
+extra bench, ``signoff run signoff/merge_lane.toml --only bench,mutants -j 2``
+gave::
+
+    109,control,caught,merge_lane_tb.test=lane_reset,"rtl/lane_load.v:236: ...
+        in the logic of u_load.b_ready"
+    PASS  bench        15 of 15 items passed, 339 s
+    PASS  mutants      2 of 2 items passed, 476 s
+    control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The tool still notes that the design's own bench alone catches 95.0% in
+control logic, which is what counts at a release, so 109 stays a survivor
+there (the bar is 70%). The lane bench checks only this rule, against no
+reference model.

@@ -36,6 +36,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by the flow after synthesis; the RTL only declares the ports"
 
+# The lane alone, for what its ports allow and the top never drives: a load
+# beat offered through a lane reset
+[[extra_bench]]
+top = "merge_lane_tb"
+files = ["tb/merge_lane_tb.sv"]
+plusargs = ["+test=lane_reset"]
+
 # Lane port budgets, from the derivation in constraints/merge_lane/*.sdc
 [[timing.port]]
 name = ["ld_a_*", "ld_b_*", "dr_*", "tile_op", "tile_start", "rst_n", "lane_idle", "lane_overflow"]
