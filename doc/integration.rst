@@ -241,23 +241,25 @@ that power, and ``make ir`` checks both levels added at 1.25 times it and in
 scan shift, where half of every chain's flops toggle each shift cycle and
 the SRAMs idle at 0.2 mW.
 
-In the current build both sums are inside the limit (``runs/ir_second.rst``,
-static drop at TT, 0.7 V). The block draws 178.6 mW in the functional window,
-124 mW of it in the SRAMs, and 22.4 mW in shift.
+In the current build both sums are inside the limit (``runs/ir_third.rst``,
+static drop at TT, 0.7 V). The block draws 179.8 mW in the functional window,
+124 mW of it in the SRAMs, and 22.9 mW in shift.
 
 =========  ====  =========  =========  ======
 workload   rail  lane       top        sum
 =========  ====  =========  =========  ======
-func       VDD   0.598%     2.218%     2.816%
-func       VSS   0.782%     2.117%     2.898%
-shift      VDD   0.090%     0.301%     0.390%
-shift      VSS   0.139%     0.209%     0.348%
+func       VDD   0.297%     2.225%     2.522%
+func       VSS   0.322%     2.125%     2.446%
+shift      VDD   0.037%     0.316%     0.353%
+shift      VSS   0.037%     0.236%     0.273%
 =========  ====  =========  =========  ======
 
-The lane alone is over its 0.75% on VSS, and the top's share leaves room for
-it. The top's functional drop is highest over the centre line of each lane,
-where the solver draws the lane's current as that of one instance. How well
-this stands for the lane's real spread of current was not checked.
+The sign-off command judges the top alone against 1.8% with each lane at
+the power of its own sign-off run, and reads 2.81% on VDD
+(``runs/signoff_top_third.rst``). The top's functional drop is highest over
+the centre line of each lane, where the solver draws the lane's current as
+that of one instance. How well this stands for the lane's real spread of
+current was not checked.
 
 Hand-off views
 --------------
@@ -343,28 +345,28 @@ Sign-off status
 
 No level has ``SIGNOFF PASS`` yet. The lane's last whole run ends with only
 its routing class open (``runs/signoff_lane_fourth.rst``), and the top's last
-run was made on a top built on the previous lane's views
-(``runs/signoff_top_second.rst``). The hand-off views therefore come from the
-best routed databases, and each miss stands in ``signoff/pending`` with its
-figure.
+run was made on the top built by ``make`` on that lane's views
+(``runs/signoff_top_third.rst``). The hand-off views come from these routed
+databases, and each miss stands in ``signoff/pending`` with its figure.
 
 =======================================  ========  ======================================================  ============================
 item                                     state     figure                                                  record
 =======================================  ========  ======================================================  ============================
 lane setup and hold, every mode          closed    +2.9 ps setup, +8.9 ps hold                             signoff_lane_fourth
 lane slew and IR                         closed    every pin within 0.32 ns, IR 0.35%                      signoff_lane_fourth
-lane shift simulation                    closed    pass at zero delay, SS and FF                           route_seventh
-IR, both levels added, own script        closed    see *Power*                                             ir_second
-reset assertion to the handshakes        closed    481.8 to 502.7 ps against 550 ps at SS                  top_route_second
-group offsets in test                    closed    1.894 to 2.133 ns against 2.0 +- 0.2 ns                 top_route_second
+shift simulation, both levels            closed    every chain passes at zero delay, SS and FF             top_route_third
+IR, both levels added, own script        closed    2.52% VDD, 2.45% VSS against 3%                         ir_third
+top mission-mode setup and hold          closed    every corner                                            signoff_top_third
+top gate-level simulation                closed    every test, test mode included                          signoff_top_third
+reset assertion to the handshakes        closed    427.2 to 471.5 ps against 550 ps at SS                  top_route_third
+group offsets in test                    closed    1.904 to 2.100 ns against 2.0 +- 0.2 ns                 top_route_third
 lane routing, LVS and DRC                open      5 router markers, one M5 short, one V4 spacing          signoff_lane_fourth
-top setup                                open      -4.2 ps at stream inputs, -55.3 ps in capture at        signoff_top_second
-                                                   test_clkgen
-top hold                                 open      -19.1 ps on a scan path, -37.1 ps in shift, -74.1 ps    signoff_top_second
-                                                   in capture on scan_en into lane 3
-top gate-level test mode and shift       open      an inverted scan_en load at test_clkgen in that         signoff_top_second
-simulation                                         build, fixed in the flow and not rebuilt
-flat timing and clock skew               open      -45.8 ps top to lane; ``core_clk`` skew 181.9 ps at SS  top_route_second
-top slew, clock-pin slew, IR             open      3.35 ns at test-mode logic, 80.0 ps at 18 clock pins    signoff_top_second
-                                                   at TT, IR 1.815% against 1.8%
+top test-mode timing                     open      hold -60.8 ps on group 0's crossings in shift and       signoff_top_third
+                                                   capture, capture setup -55.5 ps on scan_en
+flat timing and clock skew               open      setup -63.0 ps top to lane; ``core_clk`` skew 131.7 ps  top_route_third
+                                                   at SS, lane means 47 to 80 ps early
+top slew and clock-pin slew              open      0.44 ns on long data nets, 132.6 ps at 35 clock pins    signoff_top_third
+                                                   at TT
+top IR                                   open      2.81% VDD, 2.70% VSS against 1.8% with the lanes'       signoff_top_third
+                                                   power counted
 =======================================  ========  ======================================================  ============================

@@ -73,6 +73,11 @@ signoff_lane_fourth  merge_lane   sign-off      +2.9      0         +8.9       \
 top_route_second     chamoli_pmu  global route  -125.9    -2.36     -1.2       \-        \-   6,910
 top_route_second     chamoli_pmu  routed ECO    -11.2     -0.01     -20.3      \-        0    6,910
 signoff_top_second   chamoli_pmu  sign-off      -55.3(4)  -0.22     -74.1      \-        0    6,910
+top_hold_trials      chamoli_pmu  global route  -228.9    -16.98    -26.5      \-        \-   \-
+top_route_third      chamoli_pmu  global route  -47.9     -1.18     +9.5       \-        \-   6,920
+top_route_third      chamoli_pmu  routed ECO    +3.8      0         +6.9       \-        0    6,920
+signoff_top_third    chamoli_pmu  sign-off      -55.5(6)  -0.22     -60.8      \-        0    6,920
+ir_third             both         IR            \-        \-        \-         \-        \-   \-
 ===================  ===========  ============  ========  ========  =========  ========  ===  ==========
 
 (1) The whole sign-off run of the third route, stopped after 281 s once it
@@ -85,3 +90,8 @@ corner in that run, read with those nets open and without their parasitics.
 ``top_route_second`` stands on the fifth lane's views.
 
 (5) Stopped at 1,279 markers after 16 iterations.
+
+(6) Capture mode, scan_en into test_clkgen; func setup and hold met at
+every corner. The hold miss is on group 0's crossings in shift and capture.
+The trials row is the best of four test-mode hold repairs, none kept
+(``top_hold_trials.rst``).
