@@ -72,8 +72,8 @@ their global-route estimate. No repair runs after routing.
 The project's own scripts on the same build
 -------------------------------------------
 
-``make flat-timing``, ``clock-report`` and ``clock-slew`` (into a folder of
-their own), and ``scripts/shift_sim.sh``:
+``make flat-timing``, ``clock-report``, ``clock-slew`` and ``cell-report``
+(into a folder of their own), and ``scripts/shift_sim.sh``:
 
 =========================================  =================================
 figure                                     result
@@ -94,6 +94,8 @@ capture arrivals, five groups              135.4 ps at SS, 80.6 ps at FF
 group offsets, flop to flop                1.904 to 2.100 ns (2.0 +- 0.2)
 clock-path slew limits in the SDCs         none set, nothing to measure
 shift simulation                           pass at zero delay, SS and FF
+SLVT share, whole design                   48 of 155,711 cells (32%)
+hold-buffer area, whole design             6.99% (under 10%)
 =========================================  =================================
 
 The shift simulation's hand-off log (excerpt)::
