@@ -1,5 +1,6 @@
 # Top edits on the routed database, after the stage's threshold-voltage
-# swaps. The clock alignment buffers stay as the tree built them.
+# swaps. The clock alignment buffers stay where the tree put them; some clock
+# drivers take another flavour below.
 
 # Setup in the test modes: the stage's swap search times mission mode only.
 # A search of the same kind for each test mode, at SS alone (its group
@@ -30,6 +31,38 @@ foreach mode {shift capture} {
     }
     close $channel
     puts "eco: $added threshold-voltage swaps for setup in $mode"
+}
+
+# Clock drivers to SLVT, each step in a session of its own at one corner in
+# mission mode (eco_clock_swaps.tcl), from the swaps found so far, before the
+# hold search, which times their effect in every mode and corner. Slew: at
+# TT, where sign-off judges clock-pin slew against 60 ps, the drivers of the
+# pins over 57 ps; on route_ninth's top 8 pins read 61.1 ps there. Setup: at
+# SS, the clock drivers of the registers that launch the paths still under
+# the swap search's 5 ps; on route_ninth's top the lane port u_lane3/dr_ready
+# read -4.8 ps with every cell of its data path in SLVT already, launched
+# 921.7 ps after the clock edge through long nets on the upper layers.
+foreach {step corner} {slew TT setup SS} {
+    set clock_swaps [file join $build_dir eco_swaps_clock_$step.txt]
+    file delete $clock_swaps
+    set log [file join $build_dir logs eco_swaps_clock_$step.log]
+    if {[catch {exec env ECO_CLOCK_STEP=$step ECO_MODE=func CORNER=$corner \
+            ECO_CLOCK_SLEW_LIMIT=57 ECO_CLOCK_SETUP_MARGIN=5 \
+            ECO_SWAPS_BASE=$swaps_file ECO_SPEF=$spef ECO_SWAPS=$clock_swaps \
+            openroad -exit -no_init -threads $::env(THREADS) \
+            [file join $flow_dir lib eco_clock_swaps.tcl] > $log 2>@1} message]} {
+        flow_fail "clock swaps, $step: $message (log in $log)"
+    }
+    if {![file readable $clock_swaps]} {
+        flow_fail "the clock swaps for $step wrote no list"
+    }
+    set lines [apply_swaps $clock_swaps]
+    set channel [open $swaps_file a]
+    foreach line $lines {
+        puts $channel $line
+    }
+    close $channel
+    puts "eco: [llength $lines] clock drivers to SLVT for $step"
 }
 
 # Hold in every mode and corner: endpoints under the target (ps) get a chain

@@ -90,31 +90,37 @@ proc route_alone {nets routed iterations} {
     # The DEF has no core area: the route's session sets it from here
     set core [$block getCoreArea]
     set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-    # Rounds: each session routes one, and may ask for another on the nets
-    # of the markers that its checker found
+    # Rounds: a session routes one (eco_route.tcl), and a session of the
+    # checker (eco_check.tcl) may ask for another on the nets of its markers
     set earlier_file [file join $::build_dir eco_earlier.txt]
     set last_file [file join $::build_dir eco_last_markers.txt]
     file delete $earlier_file $last_file
     set rounds 4
     for {set round 1} {$round <= $rounds} {incr round} {
-        set log [file join $::build_dir logs eco_route_$round.log]
         set next_file [file join $::build_dir eco_next_$round.txt]
         set def_out [file join $::build_dir 5_3_eco_round_$round.def]
         file delete $next_file $def_out
-        if {[catch {exec env ECO_DEF=$def ECO_TOUCHED=$touched_file ECO_LENGTHS=$lengths_file \
-                ECO_CONNECT=$connect_file ECO_ITERATIONS=$iterations ECO_CORE=$core_box \
-                ECO_ROUND=$round ECO_EARLIER=$earlier_file ECO_LAST=$last_file \
-                ECO_NEXT=$next_file ECO_DEF_OUT=$def_out ECO_FINAL=[expr {$round == $rounds}] \
-                openroad -exit -no_init -threads $::env(THREADS) \
-                [file join $::flow_dir lib eco_route.tcl] > $log 2>@1} message]} {
-            flow_fail "ECO route, round $round: $message (log in $log)"
+        set env [list ECO_DEF=$def ECO_TOUCHED=$touched_file ECO_LENGTHS=$lengths_file \
+                     ECO_CONNECT=$connect_file ECO_ITERATIONS=$iterations ECO_CORE=$core_box \
+                     ECO_ROUND=$round ECO_EARLIER=$earlier_file ECO_LAST=$last_file \
+                     ECO_NEXT=$next_file ECO_DEF_OUT=$def_out ECO_FINAL=[expr {$round == $rounds}]]
+        # The round's route, then the checker on its DEF in a session of its own
+        foreach script {eco_route eco_check} {
+            set log [file join $::build_dir logs ${script}_$round.log]
+            if {[catch {exec env {*}$env openroad -exit -no_init -threads $::env(THREADS) \
+                    [file join $::flow_dir lib $script.tcl] > $log 2>@1} message]} {
+                flow_fail "ECO route, round $round ($script): $message (log in $log)"
+            }
+            set channel [open $log]
+            set text [read $channel]
+            close $channel
+            if {$script eq "eco_route" && (![regexp {eco route: round \d+ written} $text] || ![file readable $def_out])} {
+                flow_fail "ECO route, round $round: no DEF written (log in $log)"
+            }
         }
-        set channel [open $log]
-        set text [read $channel]
-        close $channel
         if {[regexp {eco route: round \d+ continues with (\d+) nets} $text -> count]} {
-            if {![file readable $next_file] || ![file readable $def_out]} {
-                flow_fail "ECO route, round $round: no DEF or net list for the next round"
+            if {![file readable $next_file]} {
+                flow_fail "ECO route, round $round: no net list for the next round"
             }
             # The nets routed so far stay out of the next round's check
             set channel [open $touched_file]
@@ -130,7 +136,7 @@ proc route_alone {nets routed iterations} {
         }
         break
     }
-    if {![regexp {eco route: (\d+) routing markers} $text -> markers] ||
+    if {![regexp {eco route: (\d+) routing markers after the route of} $text -> markers] ||
         ![regexp {eco route: \d+ routed nets checked, none lost} $text]} {
         flow_fail "ECO route: no result in $log"
     }

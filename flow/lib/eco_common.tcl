@@ -59,3 +59,63 @@ proc pin_layer_shapes {wire} {
     }
     return $shapes
 }
+
+# The ECO route's database from a DEF that the ECO stage or a round wrote:
+# the physical views, the DEF, the core area (database units), which the DEF
+# does not carry (read from it, the core is the rows' extent: 29,916 um2 for
+# the top's 121,270), and the database's global connection rules from
+# connect_file (net, instance pattern, pin pattern a line), which live in the
+# database and not in the DEF. Used by eco_route.tcl and eco_check.tcl.
+proc read_eco_def {def core_box connect_file} {
+    read_physical_views
+    read_def $def
+    set block [ord::get_db_block]
+    if {[llength $core_box] != 4} {
+        flow_fail "eco route: unread core area $core_box"
+    }
+    set core [odb::Rect]
+    $core init {*}$core_box
+    $block setCoreArea $core
+    set channel [open $connect_file]
+    set rules 0
+    foreach line [split [string trim [read $channel]] \n] {
+        if {[llength $line] != 3} {
+            flow_fail "eco route: unread connection rule $line"
+        }
+        lassign $line net_name inst_pattern pin_pattern
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            flow_fail "eco route: connection rule for $net_name, which the DEF lacks"
+        }
+        set kind [expr {[$net getSigType] eq "GROUND" ? "-ground" : "-power"}]
+        add_global_connection -net $net_name -inst_pattern $inst_pattern -pin_pattern $pin_pattern $kind
+        incr rules
+    }
+    close $channel
+    if {$rules == 0} {
+        flow_fail "eco route: no global connection rule"
+    }
+}
+
+# Net names from a file, one a line (a missing file reads as none), as a
+# dict of name to net; every name must be in the database
+proc read_net_list {file} {
+    set block [ord::get_db_block]
+    set nets {}
+    if {![file readable $file]} {
+        return $nets
+    }
+    set channel [open $file]
+    foreach name [split [string trim [read $channel]] \n] {
+        if {$name eq ""} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            flow_fail "eco route: net $name of $file is not in the database"
+        }
+        dict set nets $name $net
+    }
+    close $channel
+    return $nets
+}

@@ -123,13 +123,32 @@ if {[info exists ::env(ECO_SLEW_LIMIT)] && $::env(ECO_SLEW_LIMIT) ne "" && $corn
 
 # Delay of each delay cell on its instances here: the tenth percentile of
 # the early delays for hold and the ninetieth of the late ones for setup,
-# over rise and fall, from up to 200 instances
+# over rise and fall, from up to 200 instances that drive one pin within
+# 5 um, as a chain cell beside its endpoint does. (Over all of the design's
+# BUFx2, on route_ninth's top, the late figure read 91.2 ps at SS, far above
+# a BUFx2 at such a load, and three endpoints with 62.8 to 87.0 ps of setup
+# slack took no chain.)
+set near [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 foreach master $::env(ECO_HOLD_CELLS) {
     set early {}
     set late {}
     set seen 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set sinks [lsearch -all -inline -not -exact [$net getITerms] $output]
+        if {[llength $sinks] != 1 || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        lassign [$inst getLocation] x0 y0
+        lassign [[lindex $sinks 0] getAvgXY] found x1 y1
+        if {!$found || abs($x1 - $x0) + abs($y1 - $y0) > $near} {
             continue
         }
         foreach edge [get_timing_edges -from [get_pins [$inst getName]/A] -to [get_pins [$inst getName]/Y]] {
@@ -144,6 +163,7 @@ foreach master $::env(ECO_HOLD_CELLS) {
             break
         }
     }
+    puts "eco_hold: $master measured on $seen instances"
     if {$seen == 0 || [llength $early] == 0} {
         flow_fail "no instance of $master to measure"
     }

@@ -1,5 +1,6 @@
 # Finishing stage: fill, final database, netlist, parasitics and reports
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extract_rc.tcl]
 
 load_stage_corners 5_3_eco
 read_constraints 1
@@ -20,6 +21,7 @@ write_verilog -remove_cells [list TAPCELL_ASAP7_75t_R {*}$fillers] \
     [file join $build_dir 6_final.v]
 
 set spef [file join $build_dir 6_final.spef]
+set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef $spef

@@ -1,0 +1,228 @@
+# ECO swaps of clock drivers to SLVT, in a session of its own at one corner
+# and mode, on the routed database with extracted parasitics and the swaps
+# found before (ECO_SWAPS_BASE). It writes the swaps that it chose to
+# ECO_SWAPS (instance and new master, one a line) and never saves its
+# database. A flavour swap keeps the cell's outline, pins and wires.
+#
+# ECO_CLOCK_STEP slew: every flip-flop clock pin whose slew passes
+# ECO_CLOCK_SLEW_LIMIT (ps) gets its net's driver in SLVT.
+# ECO_CLOCK_STEP setup: every endpoint under ECO_CLOCK_SETUP_MARGIN (ps) of
+# setup slack, worst first, whose launching register's clock driver is not
+# in SLVT: the driver is swapped, and the swap is kept only if the endpoint
+# gains and the setup slack at the data pins of the driver's registers,
+# whose clock comes earlier too, stays at or above the lower of its figure
+# before and the margin. Hold is left to the hold step after it, which
+# times every mode and corner.
+# ECO_MODE names the mode, CORNER the corner, ECO_SPEF the parasitics.
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
+
+set step $::env(ECO_CLOCK_STEP)
+set mode $::env(ECO_MODE)
+set corner $::env(CORNER)
+set sdc [file join $flow_dir .. constraints $level $mode.sdc]
+if {![file readable $sdc]} {
+    flow_fail "no constraints for mode $mode: $sdc"
+}
+read_db [file join $build_dir 5_2_route.odb]
+read_timing_views $corner
+set ::clock_tree_built 1
+utl::redirectStringBegin
+set failed [catch {read_sdc $sdc} message]
+set log [utl::redirectStringEnd]
+puts -nonewline $log
+if {$failed} {
+    flow_fail "SDC $sdc: $message"
+}
+if {[regexp -all -line {^\[WARNING STA-\d+\].* not found\.?$} $log] > 0} {
+    flow_fail "SDC $sdc: objects not found"
+}
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF)
+apply_swaps $::env(ECO_SWAPS_BASE)
+set block [ord::get_db_block]
+
+# The SLVT flavour of a standard cell's master, or "" if it has none or is in
+# SLVT already
+proc slvt_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} new]} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster $new]
+    return [expr {$master eq "NULL" ? "" : $master}]
+}
+# The instance that drives an STA pin's net, or NULL
+proc net_driver {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+proc pin_slack {name} {
+    set slack [get_property [get_pins $name] slack_max]
+    if {$slack eq "INF" || $slack eq "inf" || $slack eq ""} {
+        return 1e9
+    }
+    if {![string is double -strict $slack]} {
+        flow_fail "unread setup slack $slack at $name"
+    }
+    return $slack
+}
+# Worst setup slack at the data pins of the registers on a clock net
+proc clocked_slack {net} {
+    set worst 1e9
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach other [$inst getITerms] {
+            if {[$other getIoType] eq "INPUT" && $other ne $iterm && [$other getNet] ne "NULL" &&
+                [[$other getNet] getSigType] ni {POWER GROUND CLOCK}} {
+                set worst [expr {min($worst, [pin_slack [$inst getName]/[[$other getMTerm] getName]])}]
+            }
+        }
+    }
+    return $worst
+}
+
+set channel [open $::env(ECO_SWAPS) w]
+set swaps 0
+switch -- $step {
+    slew {
+        # Every clock pin of a flip-flop, read pin by pin (report_check_types
+        # listed none of them under a clock-path limit here). Sign-off counts
+        # the registers' clock pins (10,067 on route_ninth's top, its flop
+        # count); the clock gates' own clock pins are left as the tree built
+        # them, behind balance buffers whose delay the tree chose.
+        set limit [expr {double($::env(ECO_CLOCK_SLEW_LIMIT))}]
+        set clock_pins [all_registers -edge_triggered -clock_pins]
+        puts "eco_clock: [llength $clock_pins] flip-flop clock pins"
+        if {[llength $clock_pins] == 0} {
+            flow_fail "no flip-flop clock pin"
+        }
+        proc clock_pins_over {pins limit} {
+            set over {}
+            foreach pin $pins {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+                    continue
+                }
+                set name [get_full_name $pin]
+                set slew [get_property $pin slew_max]
+                if {![string is double -strict $slew]} {
+                    flow_fail "unread slew $slew at $name"
+                }
+                if {$slew > $limit} {
+                    lappend over [list $name $slew]
+                }
+            }
+            return $over
+        }
+        set over [clock_pins_over $clock_pins $limit]
+        set drivers {}
+        foreach entry $over {
+            lassign $entry name slew
+            set driver [net_driver [get_pins $name]]
+            if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+                continue
+            }
+            if {![dict exists $drivers [$driver getName]]} {
+                dict set drivers [$driver getName] [list $driver $name $slew]
+            }
+        }
+        puts "eco_clock: [llength $over] clock pins over $limit ps at $corner, on [dict size $drivers] drivers"
+        dict for {name entry} $drivers {
+            lassign $entry driver pin slew
+            set master [slvt_master $driver]
+            if {$master eq ""} {
+                puts "eco_clock: $name ([[$driver getMaster] getName]) has no other flavour, $pin at $slew ps"
+                continue
+            }
+            puts "eco_clock: $name [[$driver getMaster] getName] -> [$master getName], $pin at $slew ps"
+            if {![$driver swapMaster $master]} {
+                flow_fail "swap of $name refused"
+            }
+            puts $channel [list $name [$master getName]]
+            incr swaps
+        }
+        set after [clock_pins_over $clock_pins $limit]
+        set worst 0
+        foreach entry $after {
+            set worst [expr {max($worst, [lindex $entry 1])}]
+        }
+        puts "eco_clock: after the swaps, [llength $after] clock pins over $limit ps, worst [format %.1f $worst] ps"
+    }
+    setup {
+        set margin [expr {double($::env(ECO_CLOCK_SETUP_MARGIN))}]
+        # The path ends are read out first, since a later search frees them
+        set ends {}
+        foreach end [find_timing_paths -path_delay max -group_path_count 1000 \
+                         -endpoint_path_count 1 -slack_max $margin] {
+            lappend ends [list [get_full_name [get_property $end startpoint]] \
+                              [get_full_name [get_property $end endpoint]] [$end slack]]
+        }
+        puts "eco_clock: [llength $ends] endpoints under $margin ps of setup slack at $corner"
+        set tried {}
+        foreach entry $ends {
+            lassign $entry start end slack
+            # The launching register's clock pin (the path starts at its
+            # output), whose net's driver is the candidate
+            set start_pin [get_pins -quiet $start]
+            if {[llength $start_pin] != 1} {
+                continue
+            }
+            set pin ""
+            foreach iterm [[[sta::sta_to_db_pin $start_pin] getInst] getITerms] {
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+                    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+            if {$pin eq ""} {
+                continue
+            }
+            set driver [net_driver $pin]
+            if {$driver eq "NULL" || [dict exists $tried [$driver getName]]} {
+                continue
+            }
+            dict set tried [$driver getName] 1
+            set master [slvt_master $driver]
+            if {$master eq ""} {
+                continue
+            }
+            set old [$driver getMaster]
+            set end_before [pin_slack $end]
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            set clocked_before [clocked_slack $net]
+            $driver swapMaster $master
+            set end_after [pin_slack $end]
+            set clocked_after [clocked_slack $net]
+            set verdict kept
+            if {$end_after < $end_before + 1.0 || $clocked_after < min($clocked_before, $margin)} {
+                $driver swapMaster $old
+                set verdict undone
+            } else {
+                puts $channel [list [$driver getName] [$master getName]]
+                incr swaps
+            }
+            puts [format "eco_clock: %s %s -> %s for %s from %s: %.1f to %.1f ps, its registers' data pins %.1f to %.1f ps, %s" \
+                      [$driver getName] [$old getName] [$master getName] $end $start \
+                      $end_before $end_after $clocked_before $clocked_after $verdict]
+        }
+    }
+    default {
+        flow_fail "unknown clock step $step"
+    }
+}
+close $channel
+puts "eco_clock: $step, $swaps swaps"
