@@ -37,17 +37,22 @@ foreach mode {shift capture} {
 # mission mode (eco_clock_swaps.tcl), from the swaps found so far, before the
 # hold search, which times their effect in every mode and corner. Slew: at
 # TT, where sign-off judges clock-pin slew against 60 ps, the drivers of the
-# pins over 57 ps; on route_ninth's top 8 pins read 61.1 ps there. Setup: at
-# SS, the clock drivers of the registers that launch the paths still under
-# the swap search's 5 ps; on route_ninth's top the lane port u_lane3/dr_ready
+# flip-flop clock pins over 57 ps; on route_ninth's top 8 pins read 61.1 ps
+# there. Late: at SS, the drivers of clock nets whose flip-flops all arrive
+# more than 40 ps after the mean of the top's own flip-flops on core_clk; on
+# route_ninth's top the span buffers under clknet_3_5_0_clk_regs, which clock
+# the lane-facing control registers, reached them 860 to 869 ps after the
+# edge at sign-off (port-register mean 782 ps, skew limit 50). Setup: at SS,
+# the clock drivers of the registers that launch the paths still under the
+# swap search's 5 ps; on route_ninth's top the lane port u_lane3/dr_ready
 # read -4.8 ps with every cell of its data path in SLVT already, launched
-# 921.7 ps after the clock edge through long nets on the upper layers.
-foreach {step corner} {slew TT setup SS} {
+# 921.7 ps after the clock edge through those span buffers.
+foreach {step corner} {slew TT late SS setup SS} {
     set clock_swaps [file join $build_dir eco_swaps_clock_$step.txt]
     file delete $clock_swaps
     set log [file join $build_dir logs eco_swaps_clock_$step.log]
     if {[catch {exec env ECO_CLOCK_STEP=$step ECO_MODE=func CORNER=$corner \
-            ECO_CLOCK_SLEW_LIMIT=57 ECO_CLOCK_SETUP_MARGIN=5 \
+            ECO_CLOCK_SLEW_LIMIT=57 ECO_CLOCK_LATE=40 ECO_CLOCK_NAME=core_clk ECO_CLOCK_SETUP_MARGIN=5 \
             ECO_SWAPS_BASE=$swaps_file ECO_SPEF=$spef ECO_SWAPS=$clock_swaps \
             openroad -exit -no_init -threads $::env(THREADS) \
             [file join $flow_dir lib eco_clock_swaps.tcl] > $log 2>@1} message]} {

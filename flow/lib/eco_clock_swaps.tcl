@@ -6,6 +6,9 @@
 #
 # ECO_CLOCK_STEP slew: every flip-flop clock pin whose slew passes
 # ECO_CLOCK_SLEW_LIMIT (ps) gets its net's driver in SLVT.
+# ECO_CLOCK_STEP late: every clock net whose flip-flops all arrive more than
+# ECO_CLOCK_LATE (ps) after the mean of the top's own flip-flops on clock
+# ECO_CLOCK_NAME gets its driver in SLVT, if setup holds (as below).
 # ECO_CLOCK_STEP setup: every endpoint under ECO_CLOCK_SETUP_MARGIN (ps) of
 # setup slack, worst first, whose launching register's clock driver is not
 # in SLVT: the driver is swapped, and the swap is kept only if the endpoint
@@ -162,6 +165,84 @@ switch -- $step {
             set worst [expr {max($worst, [lindex $entry 1])}]
         }
         puts "eco_clock: after the swaps, [llength $after] clock pins over $limit ps, worst [format %.1f $worst] ps"
+    }
+    late {
+        # The top's own flip-flops on the mission clock, their clock
+        # arrivals and mean; a clock net whose every flip-flop arrives more
+        # than ECO_CLOCK_LATE (ps) after that mean gets its driver in SLVT,
+        # kept if the setup slack at those flip-flops' data pins stays at or
+        # above the lower of its figure before and ECO_CLOCK_SETUP_MARGIN
+        set late [expr {double($::env(ECO_CLOCK_LATE))}]
+        set margin [expr {double($::env(ECO_CLOCK_SETUP_MARGIN))}]
+        set clock_name $::env(ECO_CLOCK_NAME)
+        proc arrivals {clock_name} {
+            set found {}
+            foreach pin [all_registers -edge_triggered -clock_pins] {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set names [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+                if {$names ne [list $clock_name]} {
+                    continue
+                }
+                set time [get_property $pin arrival_max_rise]
+                if {![string is double -strict $time]} {
+                    flow_fail "unread arrival $time at [get_full_name $pin]"
+                }
+                dict set found [get_full_name $pin] [list $time [$iterm getNet]]
+            }
+            return $found
+        }
+        set times [arrivals $clock_name]
+        if {[dict size $times] == 0} {
+            flow_fail "no flip-flop on $clock_name"
+        }
+        set sum 0.0
+        set nets {}
+        dict for {name entry} $times {
+            lassign $entry time net
+            set sum [expr {$sum + $time}]
+            dict lappend nets [$net getName] $time
+        }
+        set mean [expr {$sum / [dict size $times]}]
+        set all [lsort -real [lmap {name entry} $times {lindex $entry 0}]]
+        puts [format "eco_clock: %d flip-flops on %s at %s, arrival %.1f to %.1f ps, mean %.1f ps" \
+                  [dict size $times] $clock_name $corner [lindex $all 0] [lindex $all end] $mean]
+        dict for {net_name list} $nets {
+            set earliest [lindex [lsort -real $list] 0]
+            if {$earliest <= $mean + $late} {
+                continue
+            }
+            set net [$block findNet $net_name]
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || [set master [slvt_master $driver]] eq ""} {
+                continue
+            }
+            set old [$driver getMaster]
+            set before [clocked_slack $net]
+            $driver swapMaster $master
+            set after [clocked_slack $net]
+            set verdict kept
+            if {$after < min($before, $margin)} {
+                $driver swapMaster $old
+                set verdict undone
+            } else {
+                puts $channel [list [$driver getName] [$master getName]]
+                incr swaps
+            }
+            puts [format "eco_clock: %s %s -> %s, %d flip-flops from %.1f ps, their data pins %.1f to %.1f ps, %s" \
+                      [$driver getName] [$old getName] [$master getName] [llength $list] $earliest \
+                      $before $after $verdict]
+        }
+        set times [arrivals $clock_name]
+        set all [lsort -real [lmap {name entry} $times {lindex $entry 0}]]
+        puts [format "eco_clock: after the swaps, arrival %.1f to %.1f ps" [lindex $all 0] [lindex $all end]]
     }
     setup {
         set margin [expr {double($::env(ECO_CLOCK_SETUP_MARGIN))}]
