@@ -241,25 +241,25 @@ that power, and ``make ir`` checks both levels added at 1.25 times it and in
 scan shift, where half of every chain's flops toggle each shift cycle and
 the SRAMs idle at 0.2 mW.
 
-In the build of ``route_ninth`` both sums are inside the limit
-(``runs/route_ninth.rst``, static drop at TT, 0.7 V). The block draws
-180.4 mW in the functional window, 124 mW of it in the SRAMs, and 23.0 mW
+In the build of ``top_eco_second`` both sums are inside the limit
+(``runs/top_eco_second.rst``, static drop at TT, 0.7 V). The block draws
+180.6 mW in the functional window, 124 mW of it in the SRAMs, and 23.0 mW
 in shift.
 
 =========  ====  =========  =========  ======
 workload   rail  lane       top        sum
 =========  ====  =========  =========  ======
-func       VDD   0.299%     1.341%     1.641%
+func       VDD   0.299%     1.345%     1.644%
 func       VSS   0.324%     1.370%     1.694%
 shift      VDD   0.036%     0.235%     0.271%
-shift      VSS   0.037%     0.185%     0.223%
+shift      VSS   0.037%     0.186%     0.223%
 =========  ====  =========  =========  ======
 
 At the top, each lane is drawn as tiles of its M6 strap grid, each with
 the power that the lane's own run finds under it, because the grid solver
 draws a macro's current at one point of each of its supply pin shapes. The
 sign-off command draws each lane's current on the lane's centre line, and
-reads 2.22% on VDD against the top's 1.8% (``runs/route_ninth.rst``).
+reads 2.22% on VDD against the top's 1.8% (``runs/top_eco_second.rst``).
 That row stays open as a tool limitation, and the tiled figure above stands
 in for it.
 
@@ -279,7 +279,8 @@ LEF
 Liberty     ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,         SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
             ``LEVEL_fast.lib``
 netlist     ``6_final.v``                                      final netlist with the scan chains, no fill cells
-SPEF        ``6_final.spef``                                   extracted with the kit's rules, one corner
+SPEF        ``6_final.spef``                                   extracted with the kit's rules and via resistance,
+                                                               one corner
 SDC         ``sdc/func.sdc``, ``sdc/shift.sdc``,               every mode of the level
             ``sdc/capture.sdc``
 ==========  =================================================  ==================================================
@@ -348,35 +349,37 @@ Sign-off status
 The lane has ``SIGNOFF PASS``; the top has not. Run ``route_ninth``
 (``runs/route_ninth.rst``) built both levels with ``make signoff`` in a
 build folder that started empty (stopped once after the top's detailed
-route and taken on at a later commit, which ran again the stages whose
-inputs had changed) and judged them with the project's sign-off command:
-the lane passes every check, and the top's run ended ``SIGNOFF FAIL`` on classes that had no pending row yet; each has one now, so with them it would end OPEN (the run was not repeated). The
-hand-off views of ``make views`` come from the routed databases of
-``route_ninth``.
+route and taken on at a later commit), and run ``top_eco_second``
+(``runs/top_eco_second.rst``) ran the top again from its ECO stage on that
+routed top, and the lane's last stages, which gave the same lane. Judged
+with the project's sign-off command, the lane passes every check and the
+top's run ends ``SIGNOFF OPEN``: port-register skew, and the sign-off IR as
+a tool limitation. The hand-off views of ``make views`` come from the routed
+databases of ``top_eco_second``. The top's final parasitics of route_ninth
+had no via resistance (the ECO route's database had lost it); those of
+top_eco_second have it, as sign-off's extraction does.
 
 =======================================  ========  ======================================================  ============
 item                                     state     figure                                                  record
 =======================================  ========  ======================================================  ============
-lane sign-off                            closed    ``SIGNOFF PASS``, 29 checks; no router marker           route_ninth
-lane setup and hold, every mode          closed    +5.2 ps setup, +9.6 ps hold                             route_ninth
+lane sign-off                            closed    ``SIGNOFF PASS``, 29 checks; no router marker           top_eco_second
+lane setup and hold, every mode          closed    +5.2 ps setup, +9.6 ps hold                             top_eco_second
 lane slew, LVS, DRC and IR               closed    every pin within 0.32 ns, IR 0.348%                     route_ninth
-shift simulation, both levels            closed    every chain passes at zero delay, SS and FF             route_ninth
-IR, both levels added, own script        closed    1.641% VDD, 1.694% VSS against 3%; top 1.341% and       route_ninth
+shift simulation, both levels            closed    every chain passes at zero delay, SS and FF             top_eco_second
+IR, both levels added, own script        closed    1.644% VDD, 1.694% VSS against 3%; top 1.345% and       top_eco_second
                                                    1.370% against its 2.25% share, lanes as tiles
-top gate-level simulation                closed    every test, test mode included                          route_ninth
-top test-mode hold and setup             closed    shift and capture met at SS, TT and FF after the ECO    route_ninth
-                                                   stage
-top data slew                            closed    every data pin within 0.32 ns                           route_ninth
-top DRC and LVS                          closed    kit deck and LVS pass; no M4.W.3 marker                 route_ninth
-reset assertion to the handshakes        closed    455.7 to 471.7 ps against 550 ps at SS                  route_ninth
-group offsets in test                    closed    1.905 to 2.123 ns against 2.0 +- 0.2 ns                 route_ninth
-top mission-mode setup                   open      -4.8 ps at SS at the lane port ``u_lane3/dr_ready``     route_ninth
-top mission-mode hold                    open      -3.3 ps at FF at 3 endpoints that the ECO stage left    route_ninth
-top clock-pin slew, port skew            open      61.1 ps at TT at 8 clock pins; port skew 86.5 ps        route_ninth
-flat timing and clock skew               open      setup -29.5 ps top to lane; ``core_clk`` skew 139.0 ps  route_ninth
-                                                   at SS
-top routing                              open      8 checker markers between nets the ECO stage routed     route_ninth
-                                                   again and nets it held
-top IR, sign-off                         open      2.220% VDD, 2.246% VSS against 1.8%; a tool             route_ninth
+top gate-level simulation                closed    every test, test mode included                          top_eco_second
+top setup and hold, every mode           closed    setup +4.5 ps at SS, hold +5.4 ps at FF; test modes     top_eco_second
+                                                   met at SS, TT and FF
+top clock-pin and data slew              closed    clock pins 58.9 ps at TT against 60; data pins          top_eco_second
+                                                   within 0.32 ns
+top routing, DRC and LVS                 closed    no router marker; kit deck and LVS pass                 top_eco_second
+reset assertion to the handshakes        closed    466.2 to 484.9 ps against 550 ps at SS                  top_eco_second
+group offsets in test                    closed    1.907 to 2.123 ns against 2.0 +- 0.2 ns                 top_eco_second
+top port-register skew                   open      79.9 ps at SS against 50 ps, early side on RVT          top_eco_second
+                                                   leaf buffers; 57.7 ps TT, 68.5 ps FF
+flat timing and clock skew               open      setup -56.4 ps top to lane; hold -14.8 ps at FF on      top_eco_second
+                                                   input ports; ``core_clk`` skew 121.7 ps at SS
+top IR, sign-off                         open      2.220% VDD, 2.246% VSS against 1.8%; a tool             top_eco_second
                                                    limitation, with the own script standing in
 =======================================  ========  ======================================================  ============

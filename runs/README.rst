@@ -104,6 +104,7 @@ route_ninth          merge_lane   global route  +14.6      0         +8.4       
 route_ninth          merge_lane   sign-off      +5.2       0         +9.6       \-        0    4,247
 route_ninth          chamoli_pmu  global route  -52.3      -2.18     +2.3       \-        \-   7,282
 route_ninth          chamoli_pmu  sign-off      -4.8(11)   -0.005    -3.3       \-        8    7,287
+top_eco_second       chamoli_pmu  sign-off      +4.5(12)   0         +5.4       \-        0    7,288
 ===================  ===========  ============  =========  ========  =========  ========  ===  ==========
 
 (1) The whole sign-off run of the third route, stopped after 281 s once it
@@ -164,3 +165,10 @@ not used.
 every test-mode hold met. The hold miss is func at FF at three endpoints
 that the ECO stage's hold step left. Both levels from an empty build
 folder, with the ECO stage (``route_ninth.rst``).
+
+(12) Func at SS into a skip SRAM's address; capture +6.9 ps on scan_en;
+hold met in every mode and corner, clock-pin slew and routing clean. The
+routed top of ``route_ninth`` with the ECO stage's second form and the lane
+of route_ninth, which its last stages rebuilt unchanged
+(``top_eco_second.rst``). The run ended ``SIGNOFF OPEN`` on port-register
+skew and the tool-limited IR.

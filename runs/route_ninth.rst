@@ -163,3 +163,15 @@ their result: run again on this build's routed top, the ECO stage wrote the
 same swap lists, hold report, net lengths and edit DEF (byte for byte, its
 date line aside) before its route, where the run was stopped. Its route,
 whose script that commit does not change, was not run again.
+
+Found later
+-----------
+
+The ECO route's database, read from a DEF, had lost the cut layers' via
+resistance, so this run's final parasitics of the top (``6_final.spef``)
+had none, and every figure of the top read on them (the finish stage's
+report, the own flat-timing, clock-report and IR scripts, the top's views)
+was read without it; sign-off and the ECO stage's own searches had it.
+``runs/top_eco_second.rst`` gives the figures with it. The figures above
+stay as they were read.
+
