@@ -156,7 +156,12 @@ Own scripts
   its final parasitics without via resistance). Hold -14.8 ps at FF on
   input-port paths (``s_axis_a_tvalid`` into ``u_stream_b.ready_reg``,
   ``m_axis_tready``, ``s_axis_a_tdata[7]``), where the top alone reads +6.7
-  to +11.5 ps; the gap between the two was not traced. Shift and capture
+  to +11.5 ps. The gap is the input delays' reference: the SDC starts them
+  at the clock of the register nearest the domain's mean arrival, which in
+  the flat run, over the lanes' registers too, is
+  ``u_lane3/u_result.g_slot[1].data[210]_reg`` at 373.5 ps at FF, and in
+  the top alone ``u_drain.g_tap[2].u_tap.spare_data[111]_reg`` at 395.1 ps;
+  the capture clock at ``u_stream_b.ready_reg`` is 501.0 ps in both. Shift and capture
   pass (capture setup +6.9 ps at SS); the reset-assertion paths meet (466.2
   to 484.9 ps at SS against 550 ps).
 * clock report: FAIL. ``core_clk`` skew over the die 121.7 ps at SS and
@@ -179,8 +184,9 @@ Left as found
   edges, reads none there.
 * The early port registers need delay added in their clock nets, not a
   flavour swap; nothing was done for them.
-* The hold gap between flat timing and the top alone on input ports (about
-  21 ps at ``u_stream_b.ready_reg``) was not traced.
+* The flat run's input-port hold misses come from the reference register
+  of the input delays (above); the flat check keeps its reading and its
+  row, and nothing was changed for them.
 * The ECO route's database also loses the metal layers' resistance values
   (the extraction rules carry the wires' own, so the parasitics do not
   depend on them); only the cut layers are set again.
