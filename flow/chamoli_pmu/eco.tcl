@@ -2,6 +2,28 @@
 # swaps. The clock alignment buffers stay where the tree put them; some clock
 # drivers take another flavour below.
 
+# A session of a swap script with the given environment: its list of swaps
+# is applied to the stage's database and added to the stage's list, which
+# the next session starts from. Returns the number of swaps.
+proc swap_session {what script env swaps log} {
+    file delete $swaps
+    if {[catch {exec env {*}$env ECO_SWAPS_BASE=$::swaps_file ECO_SPEF=$::spef ECO_SWAPS=$swaps \
+            openroad -exit -no_init -threads $::env(THREADS) \
+            [file join $::flow_dir lib $script] > $log 2>@1} message]} {
+        flow_fail "$what: $message (log in $log)"
+    }
+    if {![file readable $swaps]} {
+        flow_fail "$what wrote no list"
+    }
+    set lines [apply_swaps $swaps]
+    set channel [open $::swaps_file a]
+    foreach line $lines {
+        puts $channel $line
+    }
+    close $channel
+    return [llength $lines]
+}
+
 # Setup in the test modes: the stage's swap search times mission mode only.
 # A search of the same kind for each test mode, at SS alone (its group
 # clocks are generated, and their latency mixes the corners in a session of
@@ -11,25 +33,9 @@
 # enable registers read -42.6 ps at SS, and two swaps on that path (its
 # AND3 and the clock generator's scan_en buffer, to SLVT) made it +5.2 ps.
 foreach mode {shift capture} {
-    set mode_swaps [file join $build_dir eco_swaps_$mode.txt]
-    file delete $mode_swaps
-    set log [file join $build_dir logs eco_swaps_$mode.log]
-    if {[catch {exec env SDC_FILE=[file join $flow_dir .. constraints $level $mode.sdc] \
-            ECO_SWAP_CORNER=SS ECO_SWAPS_BASE=$swaps_file ECO_SPEF=$spef ECO_SWAPS=$mode_swaps \
-            openroad -exit -no_init -threads $::env(THREADS) \
-            [file join $flow_dir lib eco_swaps.tcl] > $log 2>@1} message]} {
-        flow_fail "swap search in $mode: $message (log in $log)"
-    }
-    if {![file readable $mode_swaps]} {
-        flow_fail "the swap search in $mode wrote no list"
-    }
-    set lines [apply_swaps $mode_swaps]
-    set added [llength $lines]
-    set channel [open $swaps_file a]
-    foreach line $lines {
-        puts $channel $line
-    }
-    close $channel
+    set added [swap_session "the swap search in $mode" eco_swaps.tcl \
+                   [list SDC_FILE=[file join $flow_dir .. constraints $level $mode.sdc] ECO_SWAP_CORNER=SS] \
+                   [file join $build_dir eco_swaps_$mode.txt] [file join $build_dir logs eco_swaps_$mode.log]]
     puts "eco: $added threshold-voltage swaps for setup in $mode"
 }
 
@@ -48,26 +54,11 @@ foreach mode {shift capture} {
 # read -4.8 ps with every cell of its data path in SLVT already, launched
 # 921.7 ps after the clock edge through those span buffers.
 foreach {step corner} {slew TT late SS setup SS} {
-    set clock_swaps [file join $build_dir eco_swaps_clock_$step.txt]
-    file delete $clock_swaps
-    set log [file join $build_dir logs eco_swaps_clock_$step.log]
-    if {[catch {exec env ECO_CLOCK_STEP=$step ECO_MODE=func CORNER=$corner \
-            ECO_CLOCK_SLEW_LIMIT=57 ECO_CLOCK_LATE=40 ECO_CLOCK_NAME=core_clk ECO_CLOCK_SETUP_MARGIN=5 \
-            ECO_SWAPS_BASE=$swaps_file ECO_SPEF=$spef ECO_SWAPS=$clock_swaps \
-            openroad -exit -no_init -threads $::env(THREADS) \
-            [file join $flow_dir lib eco_clock_swaps.tcl] > $log 2>@1} message]} {
-        flow_fail "clock swaps, $step: $message (log in $log)"
-    }
-    if {![file readable $clock_swaps]} {
-        flow_fail "the clock swaps for $step wrote no list"
-    }
-    set lines [apply_swaps $clock_swaps]
-    set channel [open $swaps_file a]
-    foreach line $lines {
-        puts $channel $line
-    }
-    close $channel
-    puts "eco: [llength $lines] clock drivers to SLVT for $step"
+    set added [swap_session "the clock swaps for $step" eco_clock_swaps.tcl \
+                   [list ECO_CLOCK_STEP=$step ECO_MODE=func CORNER=$corner ECO_CLOCK_SLEW_LIMIT=57 \
+                        ECO_CLOCK_LATE=40 ECO_CLOCK_NAME=core_clk ECO_CLOCK_SETUP_MARGIN=5] \
+                   [file join $build_dir eco_swaps_clock_$step.txt] [file join $build_dir logs eco_swaps_clock_$step.log]]
+    puts "eco: $added clock drivers to SLVT for $step"
 }
 
 # Hold in every mode and corner: endpoints under the target (ps) get a chain

@@ -30,15 +30,7 @@ set earlier [read_net_list $::env(ECO_EARLIER)]
 if {[dict size $touched] == 0} {
     flow_fail "eco check: no net in the round"
 }
-set channel [open $::env(ECO_LENGTHS)]
-set lengths {}
-foreach line [split [string trim [read $channel]] \n] {
-    if {[llength $line] != 2} {
-        flow_fail "eco check: unread length line $line"
-    }
-    dict set lengths {*}$line
-}
-close $channel
+set lengths [read_wire_lengths $::env(ECO_LENGTHS)]
 
 set itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]

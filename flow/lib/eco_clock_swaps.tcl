@@ -23,26 +23,7 @@ source [file join [file dirname [info script]] eco_common.tcl]
 set step $::env(ECO_CLOCK_STEP)
 set mode $::env(ECO_MODE)
 set corner $::env(CORNER)
-set sdc [file join $flow_dir .. constraints $level $mode.sdc]
-if {![file readable $sdc]} {
-    flow_fail "no constraints for mode $mode: $sdc"
-}
-read_db [file join $build_dir 5_2_route.odb]
-read_timing_views $corner
-set ::clock_tree_built 1
-utl::redirectStringBegin
-set failed [catch {read_sdc $sdc} message]
-set log [utl::redirectStringEnd]
-puts -nonewline $log
-if {$failed} {
-    flow_fail "SDC $sdc: $message"
-}
-if {[regexp -all -line {^\[WARNING STA-\d+\].* not found\.?$} $log] > 0} {
-    flow_fail "SDC $sdc: objects not found"
-}
-set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
-apply_swaps $::env(ECO_SWAPS_BASE)
+load_mode_session $mode $corner $::env(ECO_SPEF) $::env(ECO_SWAPS_BASE)
 set block [ord::get_db_block]
 
 # The SLVT flavour of a standard cell's master, or "" if it has none or is in
@@ -55,9 +36,8 @@ proc slvt_master {inst} {
     set master [[ord::get_db] findMaster $new]
     return [expr {$master eq "NULL" ? "" : $master}]
 }
-# The instance that drives an STA pin's net, or NULL
-proc net_driver {pin} {
-    set net [[sta::sta_to_db_pin $pin] getNet]
+# The instance that drives a net, or NULL
+proc net_driver {net} {
     if {$net eq "NULL"} {
         return NULL
     }
@@ -98,6 +78,29 @@ proc clocked_slack {net} {
     }
     return $worst
 }
+# Swap a clock net's driver to its SLVT master, and keep the swap only if the
+# setup slack at the data pins of the net's registers stays at or above the
+# lower of its figure before and the margin, and, with an endpoint given,
+# that endpoint gains at least 1 ps. A kept swap is written to the list.
+# Returns the verdict and the slacks before and after: the registers' data
+# pins, then the endpoint's (none without one).
+proc try_swap {driver master net margin {end ""}} {
+    set old [$driver getMaster]
+    set before [clocked_slack $net]
+    set end_before [expr {$end eq "" ? "none" : [pin_slack $end]}]
+    $driver swapMaster $master
+    set after [clocked_slack $net]
+    set end_after [expr {$end eq "" ? "none" : [pin_slack $end]}]
+    if {$after < min($before, $margin) || ($end ne "" && $end_after < $end_before + 1.0)} {
+        $driver swapMaster $old
+        set verdict undone
+    } else {
+        puts $::channel [list [$driver getName] [$master getName]]
+        incr ::swaps
+        set verdict kept
+    }
+    return [list $verdict $before $after $end_before $end_after]
+}
 
 set channel [open $::env(ECO_SWAPS) w]
 set swaps 0
@@ -136,7 +139,7 @@ switch -- $step {
         set drivers {}
         foreach entry $over {
             lassign $entry name slew
-            set driver [net_driver [get_pins $name]]
+            set driver [net_driver [[sta::sta_to_db_pin [get_pins $name]] getNet]]
             if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
                 continue
             }
@@ -215,29 +218,14 @@ switch -- $step {
                 continue
             }
             set net [$block findNet $net_name]
-            set driver NULL
-            foreach iterm [$net getITerms] {
-                if {[$iterm getIoType] eq "OUTPUT"} {
-                    set driver [$iterm getInst]
-                }
-            }
+            set driver [net_driver $net]
             if {$driver eq "NULL" || [set master [slvt_master $driver]] eq ""} {
                 continue
             }
-            set old [$driver getMaster]
-            set before [clocked_slack $net]
-            $driver swapMaster $master
-            set after [clocked_slack $net]
-            set verdict kept
-            if {$after < min($before, $margin)} {
-                $driver swapMaster $old
-                set verdict undone
-            } else {
-                puts $channel [list [$driver getName] [$master getName]]
-                incr swaps
-            }
+            set old [[$driver getMaster] getName]
+            lassign [try_swap $driver $master $net $margin] verdict before after
             puts [format "eco_clock: %s %s -> %s, %d flip-flops from %.1f ps, their data pins %.1f to %.1f ps, %s" \
-                      [$driver getName] [$old getName] [$master getName] [llength $list] $earliest \
+                      [$driver getName] $old [$master getName] [llength $list] $earliest \
                       $before $after $verdict]
         }
         set times [arrivals $clock_name]
@@ -263,16 +251,13 @@ switch -- $step {
             if {[llength $start_pin] != 1} {
                 continue
             }
-            set pin ""
+            set net NULL
             foreach iterm [[[sta::sta_to_db_pin $start_pin] getInst] getITerms] {
                 if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-                    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    set net [$iterm getNet]
                 }
             }
-            if {$pin eq ""} {
-                continue
-            }
-            set driver [net_driver $pin]
+            set driver [net_driver $net]
             if {$driver eq "NULL" || [dict exists $tried [$driver getName]]} {
                 continue
             }
@@ -281,23 +266,10 @@ switch -- $step {
             if {$master eq ""} {
                 continue
             }
-            set old [$driver getMaster]
-            set end_before [pin_slack $end]
-            set net [[sta::sta_to_db_pin $pin] getNet]
-            set clocked_before [clocked_slack $net]
-            $driver swapMaster $master
-            set end_after [pin_slack $end]
-            set clocked_after [clocked_slack $net]
-            set verdict kept
-            if {$end_after < $end_before + 1.0 || $clocked_after < min($clocked_before, $margin)} {
-                $driver swapMaster $old
-                set verdict undone
-            } else {
-                puts $channel [list [$driver getName] [$master getName]]
-                incr swaps
-            }
+            set old [[$driver getMaster] getName]
+            lassign [try_swap $driver $master $net $margin $end] verdict clocked_before clocked_after end_before end_after
             puts [format "eco_clock: %s %s -> %s for %s from %s: %.1f to %.1f ps, its registers' data pins %.1f to %.1f ps, %s" \
-                      [$driver getName] [$old getName] [$master getName] $end $start \
+                      [$driver getName] $old [$master getName] $end $start \
                       $end_before $end_after $clocked_before $clocked_after $verdict]
         }
     }

@@ -1,5 +1,6 @@
 # Procedures that the ECO stage's sessions share (eco.tcl and the scripts it
-# sources, eco_hold.tcl, eco_swaps.tcl)
+# sources, eco_hold.tcl, eco_swaps.tcl, eco_clock_swaps.tcl, eco_route.tcl,
+# eco_check.tcl)
 
 # Apply a list of threshold-voltage swaps (instance and new master, one Tcl
 # list a line) to the database by odb; every line must name an instance and
@@ -118,4 +119,46 @@ proc read_net_list {file} {
     }
     close $channel
     return $nets
+}
+
+# A session that times one mode at one corner on the routed database: the
+# stage's database, that corner's views, the mode's sign-off SDC (every
+# object must be found), propagated clocks, the given parasitics and the
+# swaps found so far. Used by eco_hold.tcl and eco_clock_swaps.tcl.
+proc load_mode_session {mode corner spef swaps} {
+    set sdc [file join $::flow_dir .. constraints $::level $mode.sdc]
+    if {![file readable $sdc]} {
+        flow_fail "no constraints for mode $mode: $sdc"
+    }
+    read_db [file join $::build_dir 5_2_route.odb]
+    read_timing_views $corner
+    set ::clock_tree_built 1
+    utl::redirectStringBegin
+    set failed [catch {read_sdc $sdc} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {$failed} {
+        flow_fail "SDC $sdc: $message"
+    }
+    if {[regexp -all -line {^\[WARNING STA-\d+\].* not found\.?$} $log] > 0} {
+        flow_fail "SDC $sdc: objects not found"
+    }
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+    apply_swaps $swaps
+}
+
+# Every other routed net's wire length in the ECO stage, from the file that
+# the stage writes (name and length a line), as a dict
+proc read_wire_lengths {file} {
+    set channel [open $file]
+    set lengths {}
+    foreach line [split [string trim [read $channel]] \n] {
+        if {[llength $line] != 2} {
+            flow_fail "eco route: unread length line $line"
+        }
+        dict set lengths {*}$line
+    }
+    close $channel
+    return $lengths
 }

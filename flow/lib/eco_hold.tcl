@@ -17,29 +17,8 @@ source [file join [file dirname [info script]] eco_common.tcl]
 set mode $::env(ECO_MODE)
 set corner $::env(CORNER)
 set target [expr {double($::env(ECO_HOLD_TARGET))}]
-set sdc [file join $flow_dir .. constraints $level $mode.sdc]
-if {![file readable $sdc]} {
-    flow_fail "no constraints for mode $mode: $sdc"
-}
-
-read_db [file join $build_dir 5_2_route.odb]
-read_timing_views $corner
-set ::clock_tree_built 1
-utl::redirectStringBegin
-set failed [catch {read_sdc $sdc} message]
-set log [utl::redirectStringEnd]
-puts -nonewline $log
-if {$failed} {
-    flow_fail "SDC $sdc: $message"
-}
-if {[regexp -all -line {^\[WARNING STA-\d+\].* not found\.?$} $log] > 0} {
-    flow_fail "SDC $sdc: objects not found"
-}
-set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
-
-# The swaps that the ECO stage applies first
-apply_swaps $::env(ECO_SWAPS)
+# With the swaps that the ECO stage applies first
+load_mode_session $mode $corner $::env(ECO_SPEF) $::env(ECO_SWAPS)
 
 set channel [open $::env(ECO_HOLD_OUT) w]
 puts $channel [list mode $mode corner $corner target $target]

@@ -35,46 +35,22 @@ source [file join [file dirname [info script]] eco_common.tcl]
 read_eco_def $::env(ECO_DEF) $::env(ECO_CORE) $::env(ECO_CONNECT)
 set block [ord::get_db_block]
 
-set channel [open $::env(ECO_TOUCHED)]
-set touched {}
-foreach name [split [string trim [read $channel]] \n] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        flow_fail "eco route: touched net $name is not in the DEF"
-    }
+set touched [read_net_list $::env(ECO_TOUCHED)]
+dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         if {$::env(ECO_ROUND) == 1} {
             flow_fail "eco route: touched net $name still has a wire"
         }
         odb::dbWire_destroy [$net getWire]
     }
-    dict set touched $name $net
 }
-close $channel
-set earlier {}
-if {[file readable $::env(ECO_EARLIER)]} {
-    set channel [open $::env(ECO_EARLIER)]
-    foreach name [split [string trim [read $channel]] \n] {
-        if {$name ne ""} {
-            dict set earlier $name 1
-        }
-    }
-    close $channel
-}
+set earlier [read_net_list $::env(ECO_EARLIER)]
 set round $::env(ECO_ROUND)
 if {[dict size $touched] == 0} {
     flow_fail "eco route: no touched net"
 }
 
-set channel [open $::env(ECO_LENGTHS)]
-set lengths {}
-foreach line [split [string trim [read $channel]] \n] {
-    if {[llength $line] != 2} {
-        flow_fail "eco route: unread length line $line"
-    }
-    dict set lengths {*}$line
-}
-close $channel
+set lengths [read_wire_lengths $::env(ECO_LENGTHS)]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
