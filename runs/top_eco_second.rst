@@ -146,6 +146,21 @@ Routing, DRC (kit deck), LVS, electrical, gate-level simulation and the
 mutants pass. Its record check was not compared, since the run wrote the
 figures that the check compares against.
 
+Read-back of the scripts (10fee10)
+----------------------------------
+
+A read-back of the diff put the repeated parts of the new scripts into
+shared procedures (a mode-and-corner session loader for the hold search and
+the clock swaps, readers of the stage's wire lengths and net lists, one
+swap session in the top's ``eco.tcl``, one keep-or-undo step in the clock
+swaps). The ECO stage of that commit was run again on route_ninth's routed
+top in a folder of its own, by its script outside make, at 12 threads: the
+swap lists of every step, the hold search's files and report, the edit DEF,
+the DEF of each of the four rounds and the last checker's result came out
+byte for byte as in this run (DEF headers aside). The finish stage and
+sign-off were not run again on it, and the lane's ECO stage, whose scripts
+only gained procedures, was not run with it.
+
 Own scripts
 -----------
 
