@@ -2,28 +2,6 @@
 # swaps. The clock alignment buffers stay where the tree put them; some clock
 # drivers take another flavour below.
 
-# A session of a swap script with the given environment: its list of swaps
-# is applied to the stage's database and added to the stage's list, which
-# the next session starts from. Returns the number of swaps.
-proc swap_session {what script env swaps log} {
-    file delete $swaps
-    if {[catch {exec env {*}$env ECO_SWAPS_BASE=$::swaps_file ECO_SPEF=$::spef ECO_SWAPS=$swaps \
-            openroad -exit -no_init -threads $::env(THREADS) \
-            [file join $::flow_dir lib $script] > $log 2>@1} message]} {
-        flow_fail "$what: $message (log in $log)"
-    }
-    if {![file readable $swaps]} {
-        flow_fail "$what wrote no list"
-    }
-    set lines [apply_swaps $swaps]
-    set channel [open $::swaps_file a]
-    foreach line $lines {
-        puts $channel $line
-    }
-    close $channel
-    return [llength $lines]
-}
-
 # Setup in the test modes: the stage's swap search times mission mode only.
 # A search of the same kind for each test mode, at SS alone (its group
 # clocks are generated, and their latency mixes the corners in a session of

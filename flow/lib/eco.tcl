@@ -3,23 +3,64 @@
 # odb), the level's own edits, and a new route of the nets that the edits
 # touched. The nets at the detailed router's last markers are
 # listed and left as routed.
+#
+# A level with clock edits (its eco_clock.tcl) runs the stage in two passes,
+# each an openroad process of its own: the clock pass makes the clock edits
+# on the routed database, routes the nets that they touched and writes
+# 5_2_clock.odb; the main pass then extracts that database and makes every
+# other edit on it, so that the swap and hold searches time the new clock
+# cells on extracted wires. (On route_ninth's top, timed in the same pass,
+# the new cells' input pins had no wire in the parasitics, and shift-mode
+# hold read -19.4 ps at sign-off behind a clock delay buffer whose net the
+# hold search had read some 20 ps too fast.)
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
+file mkdir [file join $build_dir logs]
+
+proc env_or {name default} {
+    return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set eco_pass [env_or ECO_PASS ""]
+set eco_base [env_or ECO_BASE 5_2_route]
+set eco_out [env_or ECO_OUT 5_3_eco]
+# File names of the clock pass carry its name
+set eco_tag [expr {$eco_pass eq "clock" ? "eco_clock" : "eco"}]
+if {$eco_pass eq "" && [file exists [file join $level_dir eco_clock.tcl]]} {
+    foreach {pass base out} {clock 5_2_route 5_2_clock main 5_2_clock 5_3_eco} {
+        file delete [file join $build_dir $out.odb]
+        set log [file join $build_dir logs eco_pass_$pass.log]
+        if {[catch {exec env ECO_PASS=$pass ECO_BASE=$base ECO_OUT=$out \
+                openroad -exit -no_init -threads $::env(THREADS) [info script] > $log 2>@1} message]} {
+            flow_fail "ECO $pass pass: $message (log in $log)"
+        }
+        if {![file exists [file join $build_dir $out.odb]]} {
+            flow_fail "ECO $pass pass wrote no $out.odb (log in $log)"
+        }
+        puts "eco: $pass pass written to $out.odb (log in $log)"
+    }
+    exit 0
+}
+if {$eco_pass ni {"" clock main}} {
+    flow_fail "unknown ECO pass $eco_pass"
+}
+# The sessions of the stage read the pass's database (load_mode_session,
+# eco_swaps.tcl) and the route's checker writes its result (eco_check.tcl)
+set ::env(ECO_BASE) $eco_base
+set ::env(ECO_OUT) $eco_out
 
 # Parasitics of the routed database, extracted in a session of its own
-set spef [file join $build_dir 5_2_route.spef]
-file mkdir [file join $build_dir logs]
-set ::env(EXTRACT_STAGE) 5_2_route
+set spef [file join $build_dir $eco_base.spef]
+set ::env(EXTRACT_STAGE) $eco_base
 set ::env(EXTRACT_SPEF) $spef
 if {[catch {exec openroad -exit -no_init -threads $::env(THREADS) \
-        [file join $flow_dir lib extract.tcl] > [file join $build_dir logs eco_extract.log] 2>@1} message]} {
-    flow_fail "extraction of 5_2_route: $message"
+        [file join $flow_dir lib extract.tcl] > [file join $build_dir logs ${eco_tag}_extract.log] 2>@1} message]} {
+    flow_fail "extraction of $eco_base: $message"
 }
 if {![file exists $spef] || [file size $spef] == 0} {
-    flow_fail "extraction of 5_2_route wrote no parasitics"
+    flow_fail "extraction of $eco_base wrote no parasitics"
 }
 
-load_stage_corners 5_2_route
+load_stage_corners $eco_base
 read_constraints 1
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
@@ -64,10 +105,10 @@ proc route_alone {nets routed iterations} {
             odb::dbWire_destroy $wire
         }
     }
-    set def [file join $::build_dir 5_3_eco_edit.def]
-    set touched_file [file join $::build_dir eco_touched.txt]
-    set lengths_file [file join $::build_dir eco_lengths.txt]
-    set connect_file [file join $::build_dir eco_connect.txt]
+    set def [file join $::build_dir ${::eco_out}_edit.def]
+    set touched_file [file join $::build_dir ${::eco_tag}_touched.txt]
+    set lengths_file [file join $::build_dir ${::eco_tag}_lengths.txt]
+    set connect_file [file join $::build_dir ${::eco_tag}_connect.txt]
     set channel [open $touched_file w]
     puts $channel [join [dict keys $nets] \n]
     close $channel
@@ -92,13 +133,13 @@ proc route_alone {nets routed iterations} {
     set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
     # Rounds: a session routes one (eco_route.tcl), and a session of the
     # checker (eco_check.tcl) may ask for another on the nets of its markers
-    set earlier_file [file join $::build_dir eco_earlier.txt]
-    set last_file [file join $::build_dir eco_last_markers.txt]
+    set earlier_file [file join $::build_dir ${::eco_tag}_earlier.txt]
+    set last_file [file join $::build_dir ${::eco_tag}_last_markers.txt]
     file delete $earlier_file $last_file
     set rounds 4
     for {set round 1} {$round <= $rounds} {incr round} {
-        set next_file [file join $::build_dir eco_next_$round.txt]
-        set def_out [file join $::build_dir 5_3_eco_round_$round.def]
+        set next_file [file join $::build_dir ${::eco_tag}_next_$round.txt]
+        set def_out [file join $::build_dir ${::eco_out}_round_$round.def]
         file delete $next_file $def_out
         set env [list ECO_DEF=$def ECO_TOUCHED=$touched_file ECO_LENGTHS=$lengths_file \
                      ECO_CONNECT=$connect_file ECO_ITERATIONS=$iterations ECO_CORE=$core_box \
@@ -106,7 +147,7 @@ proc route_alone {nets routed iterations} {
                      ECO_NEXT=$next_file ECO_DEF_OUT=$def_out ECO_FINAL=[expr {$round == $rounds}]]
         # The round's route, then the checker on its DEF in a session of its own
         foreach script {eco_route eco_check} {
-            set log [file join $::build_dir logs ${script}_$round.log]
+            set log [file join $::build_dir logs ${script}[expr {$::eco_pass eq "clock" ? "_clock" : ""}]_$round.log]
             if {[catch {exec env {*}$env openroad -exit -no_init -threads $::env(THREADS) \
                     [file join $::flow_dir lib $script.tcl] > $log 2>@1} message]} {
                 flow_fail "ECO route, round $round ($script): $message (log in $log)"
@@ -156,11 +197,14 @@ dict for {name net} $marked {
 # database is dropped: there the global router's incremental mode took the
 # detailed wires off every net at a cell that the resizer tried. Here they
 # are applied to the routed database by odb, which keeps every wire.
-set swaps_file [file join $build_dir eco_swaps.txt]
+set swaps_file [file join $build_dir ${eco_tag}_swaps.txt]
 file delete $swaps_file
 set ::env(ECO_SPEF) $spef
 set ::env(ECO_SWAPS) $swaps_file
-if {[catch {exec openroad -exit -no_init -threads $::env(THREADS) \
+if {$eco_pass eq "clock"} {
+    # The swap search comes in the main pass, on the clock edits
+    close [open $swaps_file w]
+} elseif {[catch {exec openroad -exit -no_init -threads $::env(THREADS) \
         [file join $flow_dir lib eco_swaps.tcl] > [file join $build_dir logs eco_swaps.log] 2>@1} message]} {
     flow_fail "swap search: $message (log in [file join $build_dir logs eco_swaps.log])"
 }
@@ -170,7 +214,7 @@ if {![file readable $swaps_file]} {
 foreach corner {SS FF} {
     read_spef -corner $corner $spef
 }
-report_stage eco_before
+report_stage ${eco_tag}_before
 
 # Every instance and wire before the edits, to find what they touched
 set before {}
@@ -186,11 +230,11 @@ foreach net [$block getNets] {
 
 set swaps [llength [apply_swaps $swaps_file]]
 puts "eco: $swaps threshold-voltage swaps applied"
-source [file join $level_dir eco.tcl]
+source [file join $level_dir [expr {$eco_pass eq "clock" ? "eco_clock.tcl" : "eco.tcl"}]]
 # No detailed placement here: the swaps keep every outline, and after them
 # it moved cells on the lane's third route, whose six nets then needed a new
 # route. A level's own edits that add or resize cells legalise them.
-report_stage eco
+report_stage $eco_tag
 
 # Nets whose pins changed or moved lose their wires and are routed again
 set touched {}
@@ -276,7 +320,8 @@ if {[dict size $touched] > 0} {
         dict set touched $name $net
     }
     puts "eco: [dict size $crossing] nets over the edited cells join them"
-    # The route's own session checks the other nets and writes 5_3_eco.odb
+    # The route's own session checks the other nets and writes the pass's
+    # database
     route_alone $touched $routed 25
     exit 0
 }
@@ -285,4 +330,4 @@ check_supply 1
 
 # The finishing stage extracts and reports the result. Extraction here would
 # drop the router's patches (min-area and spacing fixes) from the wires.
-save_stage 5_3_eco
+save_stage $eco_out

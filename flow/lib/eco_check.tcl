@@ -198,4 +198,5 @@ set_cut_resistances
 global_connect
 check_placement -verbose
 check_supply 1
-save_stage 5_3_eco
+# The pass's database (eco.tcl)
+save_stage [expr {[info exists ::env(ECO_OUT)] && $::env(ECO_OUT) ne "" ? $::env(ECO_OUT) : "5_3_eco"}]

@@ -16,6 +16,8 @@
 # whose clock comes earlier too, stays at or above the lower of its figure
 # before and the margin. Hold is left to the hold step after it, which
 # times every mode and corner.
+# ECO_CLOCK_STEP nets: the driver of every clock net that ECO_CLOCK_NETS
+# lists, one a line, in SLVT, kept as above.
 # ECO_MODE names the mode, CORNER the corner, ECO_SPEF the parasitics.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
@@ -271,6 +273,34 @@ switch -- $step {
             puts [format "eco_clock: %s %s -> %s for %s from %s: %.1f to %.1f ps, its registers' data pins %.1f to %.1f ps, %s" \
                       [$driver getName] $old [$master getName] $end $start \
                       $end_before $end_after $clocked_before $clocked_after $verdict]
+        }
+    }
+    nets {
+        # The drivers of the clock nets listed in ECO_CLOCK_NETS, one a
+        # line, each kept in SLVT if the setup slack at the data pins of the
+        # net's registers stays at or above the lower of its figure before
+        # and ECO_CLOCK_SETUP_MARGIN
+        set margin [expr {double($::env(ECO_CLOCK_SETUP_MARGIN))}]
+        set list [open $::env(ECO_CLOCK_NETS)]
+        set names [split [string trim [read $list]] \n]
+        close $list
+        foreach net_name $names {
+            if {$net_name eq ""} {
+                continue
+            }
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                flow_fail "clock net $net_name not found"
+            }
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [set master [slvt_master $driver]] eq ""} {
+                puts "eco_clock: $net_name has no driver with an SLVT flavour"
+                continue
+            }
+            set old [[$driver getMaster] getName]
+            lassign [try_swap $driver $master $net $margin] verdict before after
+            puts [format "eco_clock: %s %s -> %s for %s, its registers' data pins %.1f to %.1f ps, %s" \
+                      [$driver getName] $old [$master getName] $net_name $before $after $verdict]
         }
     }
     default {

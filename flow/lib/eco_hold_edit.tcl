@@ -244,81 +244,8 @@ if {[llength [dict keys $plan]] > 0 && [llength [concat {*}[dict values $plan]]]
     flow_fail "[llength [concat {*}[dict values $plan]]] delay cells planned, more than $eco_hold_max_cells"
 }
 
-# Free sites: every row's occupied spans, from every instance and placement
-# blockage over it
-set rows {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
-}
-set row_height [expr {[lindex $rows 0 4] - [lindex $rows 0 2]}]
-set taken {}
-proc take {lx ly ux uy} {
-    set y [expr {$ly - ($ly - $::row_origin) % $::row_height}]
-    for {} {$y < $uy} {incr y $::row_height} {
-        dict lappend ::taken $y [list $lx $ux]
-    }
-}
-set row_origin [lindex [lsort -integer -index 2 $rows] 0 2]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-# A clock net's wires on the pin layers keep cells off: the ECO stage routes
-# again any net whose wire crosses a new cell there, and the clock nets should
-# keep their routes
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
-        continue
-    }
-    foreach shape [pin_layer_shapes [$net getWire]] {
-        take {*}$shape
-    }
-}
-
-# The nearest free place for a cell of this width to (x, y), with a site
-# kept free each side, in the rows up to 20 rows away and 30 um along them
-proc free_place {width x y} {
-    set best {}
-    foreach entry $::rows {
-        lassign $entry row lx ly ux uy site orient
-        if {abs($ly - $y) > 20 * $::row_height} {
-            continue
-        }
-        set spans [expr {[dict exists $::taken $ly] ? [lsort -integer -index 0 [dict get $::taken $ly]] : {}}]
-        set start $lx
-        foreach span [concat $spans [list [list $ux $ux]]] {
-            lassign $span from to
-            set gap_lx [expr {max($start, $lx)}]
-            set gap_ux [expr {min($from, $ux)}]
-            # Sites in the gap, one kept free at each end
-            set first [expr {$lx + (($gap_lx - $lx + $site - 1) / $site + 1) * $site}]
-            set last [expr {$lx + (($gap_ux - $lx) / $site - 1) * $site - $width}]
-            if {$last >= $first} {
-                set at [expr {min(max($x - $width / 2, $first), $last)}]
-                set at [expr {$lx + (($at - $lx) / $site) * $site}]
-                if {$at < $first} {
-                    incr at $site
-                }
-                if {$at <= $last} {
-                    set distance [expr {abs($at + $width / 2 - $x) + abs($ly - $y)}]
-                    if {$best eq "" || $distance < [lindex $best 0]} {
-                        set best [list $distance $at $ly $orient]
-                    }
-                }
-            }
-            set start [expr {max($start, $to)}]
-        }
-    }
-    if {$best eq ""} {
-        return {}
-    }
-    return [lrange $best 1 end]
-}
+# Free sites (eco_common.tcl), with every cell that the stage has added so far
+init_free_sites
 
 # A cell of this master placed at (x, y), whose output takes over the load
 # pin from its net and whose input joins that net

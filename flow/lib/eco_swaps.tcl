@@ -13,10 +13,12 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # ECO_SWAPS_BASE names swaps found before, which are applied first and not
 # written again.
 set swap_corner [expr {[info exists ::env(ECO_SWAP_CORNER)] ? $::env(ECO_SWAP_CORNER) : ""}]
+# The ECO pass's database (eco.tcl)
+set base [expr {[info exists ::env(ECO_BASE)] && $::env(ECO_BASE) ne "" ? $::env(ECO_BASE) : "5_2_route"}]
 if {$swap_corner eq ""} {
-    load_stage_corners 5_2_route
+    load_stage_corners $base
 } else {
-    load_stage 5_2_route $swap_corner
+    load_stage $base $swap_corner
 }
 read_constraints 1
 set_propagated_clock [all_clocks]
@@ -25,6 +27,8 @@ set block [ord::get_db_block]
 if {[info exists ::env(ECO_SWAPS_BASE)] && $::env(ECO_SWAPS_BASE) ne ""} {
     apply_swaps $::env(ECO_SWAPS_BASE)
 }
+# The clock edits of the top's port-register step, if any (eco_common.tcl)
+apply_clock_edits
 # SLVT cells, barred ahead of routing, are free for the swaps here: the
 # specification allows up to 32% of the cells in SLVT, and the flow uses none
 # before this stage.
