@@ -406,7 +406,7 @@ clock-report:
 	OUT_DIR=$(OWN_OUT)/timing scripts/flat_timing.sh clocks
 
 clock-slew:
-	OUT_DIR=$(OWN_OUT)/timing scripts/flat_timing.sh slew
+	CORNERS="SS TT FF" OUT_DIR=$(OWN_OUT)/timing scripts/flat_timing.sh slew
 
 cell-report:
 	@mkdir -p $(OWN_OUT)

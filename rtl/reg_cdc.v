@@ -2,7 +2,8 @@
 // core_clk: req goes up with index and data held steady, the core performs
 // the access and raises ack, and both fall before the next access. A core
 // reset clears ack and holds the core side, so an access whose req is still
-// up is performed once more after the reset.
+// up is performed once more after the reset. A register reset drops req only
+// where the port has no access in progress.
 module reg_cdc (
     input  wire        clk_reg,
     input  wire        rst_reg_n,
@@ -49,7 +50,7 @@ module reg_cdc (
     assign read_data = read_hold;
 
     always @(posedge clk_reg) begin
-        if (!rst_reg_n) begin
+        if (!rst_reg_n & !request) begin
             req <= 1'b0;
         end else if (req) begin
             req <= ~ack_seen;

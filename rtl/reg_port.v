@@ -4,7 +4,10 @@
 // that cycle. The acknowledge of a core register is masked while the core
 // domain is in reset, so a host that misses it still holds the request and
 // we simply run the access again once the core is back. The mask comes from
-// the core reset pin through its own synchronizer on reg_clk.
+// the core reset pin through its own synchronizer on reg_clk. A core access
+// already taken when a register reset comes runs on to its end without an
+// acknowledge, so it is made exactly once, unless the core domain is in reset
+// too.
 module reg_port (
     input  wire        clk,
     input  wire        rst_n,
@@ -39,6 +42,7 @@ module reg_port (
     reg [1:0]  state;
     reg        ack;
     reg        core_answer;
+    reg        cut;
     reg [31:0] answer;
     reg [5:0]  address;
     reg        writing;
@@ -64,11 +68,15 @@ module reg_port (
         end
     end
 
+    // A taken core access outlives a register reset
+    wire keep_access = (state == CORE) & core_rst_n;
+
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n & !keep_access) begin
             state <= IDLE;
             ack <= 1'b0;
             core_answer <= 1'b0;
+            cut <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -83,9 +91,12 @@ module reg_port (
                 end
                 CORE: begin
                     if (core_done) begin
-                        state <= ANSWER;
-                        ack <= 1'b1;
+                        state <= (cut | ~rst_n) ? IDLE : ANSWER;
+                        ack <= ~cut & rst_n;
                         core_answer <= 1'b1;
+                        cut <= 1'b0;
+                    end else if (!rst_n) begin
+                        cut <= 1'b1;
                     end
                 end
                 default: begin

@@ -55,10 +55,16 @@ proc level_figures {file} {
         if {[string match *_SL [$master getName]]} {
             dict incr figures slvt
         }
-        # The resizer names each buffer that hold repair inserts hold<N>
-        if {[regexp {^hold\d+$} [$inst getName]]} {
+        # Hold cells: the resizer's hold repair names its buffers hold<N>, the
+        # ECO stage's hold chains hold_eco_<N>. A delay cell or a hold name
+        # that neither pattern covers stops the report, so that a new stage's
+        # cells cannot go uncounted.
+        set name [$inst getName]
+        if {[regexp {^hold(_eco_)?\d+$} $name]} {
             dict incr figures hold_cells
             dict set figures hold_area [expr {[dict get $figures hold_area] + $area}]
+        } elseif {[string match -nocase hold* $name] || [string match HB* [$master getName]]} {
+            stop "$file: $name ([$master getName]) looks like a hold cell but matches no hold pattern"
         }
         if {![$inst isPlaced]} {
             dict incr figures unplaced

@@ -85,8 +85,8 @@ if {$mode eq "func"} {
     judge "reset synchronizer clear pins" [llength $clear_pins] "> 0" [expr {[llength $clear_pins] > 0}] ""
     file delete $prefix.reset.txt
     foreach {reset outputs} {
-        core_rst_n {s_axis_a_tready s_axis_b_tready m_axis_tvalid}
-        reg_rst_n {reg_ack}
+        core_rst_n {s_axis_a_tready s_axis_b_tready m_axis_tvalid reg_ack reg_rdata*}
+        reg_rst_n {reg_ack reg_rdata*}
     } {
         foreach output $outputs {
             set label "$reset assertion to $output"

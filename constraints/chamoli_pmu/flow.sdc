@@ -28,10 +28,11 @@ set_max_fanout 16 [current_design]
 # the trees to that figure at SS, where slews run longer, to keep a margin.
 set_max_transition -clock_path 60 [all_clocks]
 
-# Reset assertion to the stream handshakes
-# core_rst_n pulls s_axis_a_tready, s_axis_b_tready and m_axis_tvalid low
-# through the clear arcs of the synchronizer and handshake flops, which
-# OpenSTA leaves off by default, so the repairs never saw those paths. Flat
+# Reset assertion to the handshakes
+# core_rst_n pulls s_axis_a_tready, s_axis_b_tready, m_axis_tvalid, reg_ack
+# and reg_rdata low through the clear arcs of the synchronizer and handshake
+# flops, which OpenSTA leaves off by default, so the repairs never saw those
+# paths. Flat
 # timing read 670 to 687 ps at SS against the 550 ps that the period leaves
 # beside the output budget (top_route_first). The arcs are timed here too.
 # The synchronous reset paths that they also open take effect at a clock
@@ -41,7 +42,7 @@ set ::sta_preset_clear_arcs_enabled 1
 set_false_path -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers -data_pins]
 set_false_path -from [get_ports {core_rst_n reg_rst_n}] -to [get_pins u_lane*/* -filter "direction == input"]
 foreach {reset bounded} {
-    core_rst_n {s_axis_a_tready s_axis_b_tready m_axis_tvalid}
+    core_rst_n {s_axis_a_tready s_axis_b_tready m_axis_tvalid reg_ack reg_rdata*}
     reg_rst_n {reg_ack reg_rdata*}
 } {
     set others {}

@@ -59,7 +59,8 @@ foreach inst [$block getInsts] {
 
 # A cell and its other flavours share their outline and pins (their LEFs
 # differ only in the implant layers), so the wires can stay as they are and
-# the extracted parasitics still hold. The swaps aim 5 ps above zero. Buffers
+# the extracted parasitics still hold. The swaps aim 5 ps above zero unless
+# ECO_SETUP_MARGIN says otherwise. Buffers
 # or new sizes would need new wires, and their nets' guides failed the
 # resizer's incremental route (RSZ-0074).
 # The resizer counts an HB delay cell and a buffer of the same footprint as
@@ -75,7 +76,8 @@ foreach inst [$block getInsts] {
 if {[llength $delay_cells] > 0} {
     set_dont_touch $delay_cells
 }
-repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne "" ? $::env(ECO_SETUP_MARGIN) : 5}]
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100
 report_stage eco_search
 
 # Only swaps to another flavour of the same cell, in place, are listed, one

@@ -35,14 +35,28 @@ proc clock_slew_limits {file} {
     return $limits
 }
 
-set top_limits [clock_slew_limits [file join $sdc_dir $mode.sdc]]
+# A limit binds the tree in every mode, whichever of the level's SDC files
+# sets it (the flow's SDC sets the top's)
+proc level_limits {directory} {
+    set files [lsort [glob -nocomplain -directory $directory *.sdc]]
+    if {[llength $files] == 0} {
+        stop "no SDC file in $directory"
+    }
+    set limits {}
+    foreach file $files {
+        foreach entry [clock_slew_limits $file] {
+            lappend limits $entry
+            puts "clock-path slew limit [lindex $entry 0] ps on clocks [lindex $entry 1] in $file"
+        }
+    }
+    return $limits
+}
+
+set top_limits [level_limits $sdc_dir]
 set lane_sdc_dir [setting LANE_SDC_DIR constraints/merge_lane]
-set lane_limits [clock_slew_limits [file join $lane_sdc_dir $mode.sdc]]
+set lane_limits [level_limits $lane_sdc_dir]
 if {[llength $top_limits] == 0 && [llength $lane_limits] == 0} {
-    puts "No SDC limits clock-path slew in mode $mode (no set_max_transition -clock_path in\
-        [file join $sdc_dir $mode.sdc] or [file join $lane_sdc_dir $mode.sdc]), so there is nothing to measure."
-    puts "RESULT PASS $mode $corner: no clock-path slew limit"
-    exit 0
+    stop "no SDC in $sdc_dir or $lane_sdc_dir limits clock-path slew (set_max_transition -clock_path)"
 }
 
 set start [clock seconds]
@@ -76,6 +90,8 @@ proc limit_at {pin clocks} {
 set measured 0
 set over {}
 set worst 0
+set kinds [dict create "register clock pins" 0 "other cell inputs" 0 "cell outputs" 0]
+set worst_kind [dict create]
 foreach pin [get_pins -hierarchical *] {
     if {![sta::is_clock $pin] || [get_property $pin is_hierarchical]} {
         continue
@@ -95,6 +111,17 @@ foreach pin [get_pins -hierarchical *] {
     }
     incr measured
     set worst [expr {max($worst, $slew)}]
+    if {[get_property $pin direction] eq "output"} {
+        set kind "cell outputs"
+    } elseif {[$pin liberty_port] ne "NULL" && [get_property [$pin liberty_port] is_register_clock]} {
+        set kind "register clock pins"
+    } else {
+        set kind "other cell inputs"
+    }
+    dict incr kinds $kind
+    if {![dict exists $worst_kind $kind] || $slew > [dict get $worst_kind $kind]} {
+        dict set worst_kind $kind $slew
+    }
     if {$slew > $limit} {
         lappend over [list $slew $limit $name]
     }
@@ -103,6 +130,10 @@ if {$measured == 0} {
     stop "no clock pin falls under the SDC's clock-path slew limits"
 }
 puts [format "%-44s %12d" "clock pins measured" $measured]
+dict for {kind count} $kinds {
+    set largest [expr {[dict exists $worst_kind $kind] ? [ps [dict get $worst_kind $kind]] : "-"}]
+    puts [format "  %-42s %12d, largest %s ps" $kind $count $largest]
+}
 puts [format "%-44s %12s ps" "largest clock-pin slew" [ps $worst]]
 foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
     lassign $entry slew limit name

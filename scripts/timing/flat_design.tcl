@@ -47,8 +47,8 @@ set corner [setting CORNER SS]
 if {$mode ni {func shift capture}} {
     stop "MODE must be func, shift or capture, not '$mode'"
 }
-if {$corner ni {SS FF}} {
-    stop "CORNER must be SS or FF, not '$corner'"
+if {$corner ni {SS TT FF}} {
+    stop "CORNER must be SS, TT or FF, not '$corner'"
 }
 set top_netlist [setting TOP_NETLIST build/chamoli_pmu/6_final.v]
 set lane_netlist [setting LANE_NETLIST build/merge_lane/6_final.v]
