@@ -281,9 +281,38 @@ of the ``reg_clk`` edge that completes a read can leave the host with
 repeated.
 
 A register reset clears the staging registers. The core domain keeps its
-state and tiles continue. A write to a core register that was in progress
-when ``reg_rst_n`` fell may or may not take effect, and the host must repeat
-it. The first transfer after a register reset completes normally.
+state and tiles continue. The port takes a request at the first rising
+``reg_clk`` edge after ``reg_req`` is driven at which it is idle, and it is
+idle except in the cycle after an acknowledge. A core-register transfer that
+the port has taken runs on through a register reset to its end, without
+``reg_ack``, so a write that a register reset cuts takes effect exactly once
+or not at all, depending only on whether the port had taken its request when
+``reg_rst_n`` fell.
+
+=====================  ==========================  ==============================================
+request at the fall    the write                   the host after the reset
+=====================  ==========================  ==============================================
+taken                  is carried out once         writes the staging registers again and does
+                                                   not repeat the write
+not taken              is not carried out          writes the staging registers again and
+                                                   repeats the write
+=====================  ==========================  ==============================================
+
+For example, a push driven just after a ``reg_clk`` edge is taken on the next
+edge. A fall of ``reg_rst_n`` before that edge leaves the queue as it was, and
+a fall after it queues the descriptor once. A fall inside the setup and hold
+window of the edge that takes the request leaves the outcome open, so a host
+that may reset the register domain during a write lowers ``reg_rst_n`` away
+from the rising edges of ``reg_clk``.
+
+After the release the port takes requests from the second ``reg_clk`` edge,
+or, where a cut transfer is still being made, from the edge after it is made,
+at most sixteen ``reg_clk`` cycles after its request (six at the nominal
+periods). A core reset that comes before then holds the cut transfer, which
+is then made once after the core reset like any transfer pending at its fall.
+Where the core reset overlaps the register reset, the cut transfer is
+dropped, and the core reset clears whatever the write would have changed. The first transfer after a register reset completes
+normally.
 
 Test
 ----

@@ -78,10 +78,16 @@ split_clock_gates $clock_gate_max_loads {u_test_clkgen.*}
 global_connect
 detailed_placement
 
+# The flow SDC limits clock-path slew to 60 ps at SS, where slews run about
+# half again as long as at TT, and route_ninth's top read 61.1 ps at TT on
+# a BUFx12f leaf of 12 loads. The leaves are BUFx12f or BUFx16f over
+# clusters of ten, which took the lane's placed tree from 66.2 to 50.7 ps
+# at SS.
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
     -sink_clustering_enable \
+    -sink_clustering_size 10 \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -dont_use_dummy_load \
     -repair_clock_nets

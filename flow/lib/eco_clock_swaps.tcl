@@ -4,7 +4,7 @@
 # ECO_SWAPS (instance and new master, one a line) and never saves its
 # database. A flavour swap keeps the cell's outline, pins and wires.
 #
-# ECO_CLOCK_STEP slew: every flip-flop clock pin whose slew passes
+# ECO_CLOCK_STEP slew: every clock-network input pin whose slew passes
 # ECO_CLOCK_SLEW_LIMIT (ps) gets its net's driver in SLVT.
 # ECO_CLOCK_STEP late: every clock net whose flip-flops all arrive more than
 # ECO_CLOCK_LATE (ps) after the mean of the top's own flip-flops on clock
@@ -108,16 +108,20 @@ set channel [open $::env(ECO_SWAPS) w]
 set swaps 0
 switch -- $step {
     slew {
-        # Every clock pin of a flip-flop, read pin by pin (report_check_types
-        # listed none of them under a clock-path limit here). Sign-off counts
-        # the registers' clock pins (10,067 on route_ninth's top, its flop
-        # count); the clock gates' own clock pins are left as the tree built
-        # them, behind balance buffers whose delay the tree chose.
+        # Every input pin of the clock network (flip-flop, gate, mux, buffer
+        # and SRAM clock pins), read pin by pin, since report_check_types
+        # listed none of them under a clock-path limit here
         set limit [expr {double($::env(ECO_CLOCK_SLEW_LIMIT))}]
-        set clock_pins [all_registers -edge_triggered -clock_pins]
-        puts "eco_clock: [llength $clock_pins] flip-flop clock pins"
+        set clock_pins {}
+        foreach pin [get_pins -hierarchical *] {
+            if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"
+                && ![get_property $pin is_hierarchical]} {
+                lappend clock_pins $pin
+            }
+        }
+        puts "eco_clock: [llength $clock_pins] clock-network input pins"
         if {[llength $clock_pins] == 0} {
-            flow_fail "no flip-flop clock pin"
+            flow_fail "no clock-network input pin"
         }
         proc clock_pins_over {pins limit} {
             set over {}

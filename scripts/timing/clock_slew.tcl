@@ -92,6 +92,7 @@ set over {}
 set worst 0
 set kinds [dict create "register clock pins" 0 "other cell inputs" 0 "cell outputs" 0]
 set worst_kind [dict create]
+set worst_level [dict create top 0 lanes 0]
 foreach pin [get_pins -hierarchical *] {
     if {![sta::is_clock $pin] || [get_property $pin is_hierarchical]} {
         continue
@@ -119,6 +120,10 @@ foreach pin [get_pins -hierarchical *] {
         set kind "other cell inputs"
     }
     dict incr kinds $kind
+    set level [expr {[owner $name] eq "top" ? "top" : "lanes"}]
+    if {$slew > [dict get $worst_level $level]} {
+        dict set worst_level $level $slew
+    }
     if {![dict exists $worst_kind $kind] || $slew > [dict get $worst_kind $kind]} {
         dict set worst_kind $kind $slew
     }
@@ -135,6 +140,8 @@ dict for {kind count} $kinds {
     puts [format "  %-42s %12d, largest %s ps" $kind $count $largest]
 }
 puts [format "%-44s %12s ps" "largest clock-pin slew" [ps $worst]]
+puts [format "  %-42s %12s ps" "in the top's own tree" [ps [dict get $worst_level top]]]
+puts [format "  %-42s %12s ps" "in the lanes" [ps [dict get $worst_level lanes]]]
 foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
     lassign $entry slew limit name
     puts "  $name: [ps $slew] ps against $limit ps"
