@@ -45,9 +45,12 @@ A list of ``L`` postings (0 to 1,920) is sent as follows.
 
 So a full list is 15 skip beats and 480 posting beats. The postings of a
 list must be in strictly increasing doc-ID order, and the skip entries must
-be the doc IDs of postings 0, 32, 64 and so on. Both inputs carry the same
-tiles in the same order. Tile ``n`` of list A and tile ``n`` of list B belong
-together and use the ``n``-th descriptor pushed into the tile queue.
+be the doc IDs of postings 0, 32, 64 and so on. The block does not check the
+skip entries against the postings. A table that does not match its postings
+still gives the exact result, unless a lane overflows and flags the tile.
+Both inputs carry the same tiles in the same order. Tile ``n`` of list A and
+tile ``n`` of list B belong together and use the ``n``-th descriptor pushed
+into the tile queue.
 
 Operators
 ---------
@@ -71,11 +74,13 @@ Result stream
 
 Each tile gives exactly one result packet on ``m_axis``, in tile order. The
 packet holds the result entries in increasing doc-ID order, four to a beat,
-with ``tlast`` on its last beat. Only the last beat may hold fewer than four
-entries. A tile with no result entries gives one beat with ``tkeep`` = 0 and
-``tlast`` = 1. The ``tdata`` bits of entries that are not present are not
-specified. ``m_axis_tuser`` is 1 on the last beat of a tile that had a
-framing error or a lane overflow, and 0 on every other beat.
+with ``tlast`` on its last beat. A packet of n entries has exactly
+max(1, ceil(n/4)) beats. Only the last beat may hold fewer than four
+entries, and no empty beat follows a full last beat. A tile with no result
+entries gives one beat with ``tkeep`` = 0 and ``tlast`` = 1. The ``tdata``
+bits of entries that are not present are not specified. ``m_axis_tuser`` is
+1 on the last beat of a tile that had a framing error or a lane overflow, and
+0 on every other beat.
 
 Ports
 -----
@@ -114,12 +119,13 @@ port                   dir  width  clock       description
 ``test_frame``         out  1      test_clk    1 in slot 0 of each test frame
 =====================  ===  =====  ==========  ===================================
 
-All three streams follow the AXI4-Stream rules. A beat moves on a rising
-``core_clk`` edge where ``tvalid`` and ``tready`` are both 1. Once
-``m_axis_tvalid`` is 1 the block holds it and the other ``m_axis`` outputs
-steady until the beat moves. On the inputs the block may raise or drop
-``tready`` in any cycle, and the sender may raise or drop ``tvalid``, so
-back-pressure and gaps are allowed on all three streams in any cycle.
+A beat moves on a rising ``core_clk`` edge where ``tvalid`` and ``tready``
+are both 1. The output follows the AXI4-Stream rules: once ``m_axis_tvalid``
+is 1, the block holds it and the other ``m_axis`` outputs steady until the
+beat moves. The inputs are looser, because the block takes only beats that
+move. A sender may withdraw or change a beat before it moves, and the block
+may raise or drop ``tready`` in any cycle. Back-pressure and gaps are allowed
+on all three streams in any cycle.
 
 The scan bus width follows the scan chains, which are fixed after synthesis
 (see the plan). Bits 0 to 21 are the top's own chains (group 0), and bits
@@ -131,19 +137,31 @@ Register transfers
 A transfer completes on the rising ``reg_clk`` edge where ``reg_req`` and
 ``reg_ack`` are both 1. The host raises ``reg_req`` with ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` and holds all four steady until that edge.
-``reg_ack`` is 1 for exactly one cycle per transfer, and for a read
-``reg_rdata`` is valid in that cycle. ``reg_rdata`` is 0 in every other
-cycle. The host may keep ``reg_req`` at 1 after the edge, which starts the
-next transfer with the address and data then present.
+``reg_ack`` is 1 for exactly one cycle per transfer. ``reg_rdata`` holds the
+read data in the acknowledge cycle of a read and is 0 in every other cycle,
+the acknowledge cycle of a write included. The host may keep ``reg_req`` at
+1 after the edge, which starts the next transfer with the address and data
+then present.
 
 Registers of the register domain raise ``reg_ack`` on the third ``reg_clk``
 edge after the request is driven, at the latest. Registers of the core
-domain are reached through a handshake between the clocks and answer within
-sixteen ``reg_clk`` cycles (six at the clocks' nominal periods). A read of a
-write-only register returns 0. Only ``reg_addr[7:2]`` is decoded.
-An address that is not listed reads 0 and ignores writes, and its transfer
-completes like any other. A transfer that meets a reset completes as the
-section *Resets* describes.
+domain are reached through a handshake between the clocks and raise
+``reg_ack`` by the sixth ``reg_clk`` edge after the request is driven at the
+clocks' nominal periods, and by the sixteenth at the other ``reg_clk``
+periods that the section *Resets* allows. A read of a write-only register
+returns 0. Only ``reg_addr[7:2]`` is decoded. An address that is not listed
+reads 0, ignores writes and is answered in the register domain's time. A
+transfer that meets a reset completes as the section *Resets* describes.
+
+A core register is read at one ``core_clk`` edge between the request and the
+acknowledge, and a write takes effect at the next ``core_clk`` edge. A read
+sees a port event if it samples at the second ``core_clk`` edge after the
+event's beat moves, or later. For ``QUEUE_LEVEL`` and ``BUSY`` that beat is
+the first beat of a tile on either input, and for ``TILE_COUNT``,
+``ERROR_COUNT`` and the end of ``BUSY`` it is the ``tlast`` beat on
+``m_axis``. ``FRAME_A``, ``FRAME_B`` and ``HALTED`` are set from the cycle
+after the faulty beat is checked (see *Framing errors*), and ``OVERFLOW`` is
+set before the flagged packet's last beat moves.
 
 Register map
 ------------
@@ -198,8 +216,14 @@ and no tile has started, both inputs hold ``tready`` at 0, so a tile's data
 always waits for its descriptor. A push that arrives while the queue holds
 four descriptors is refused and sets ``PUSH_FULL``, even if a tile starts in
 the same cycle. A push that is both made to a full queue and carries a bad
-descriptor sets both flags. The next tile's skip beats are taken only once both lists of
+descriptor sets both flags. Neither input takes a beat of the next tile,
+skip beats and the empty beat of an empty list alike, until both lists of
 the current tile have ended.
+
+Within a tile, the posting beats wait for the split. They move on, and the
+inputs take posting beats again, within 56 ``core_clk`` cycles of the later
+list's last skip beat, provided that the lanes have taken the previous
+tile's beats.
 
 Framing errors
 --------------
@@ -216,12 +240,27 @@ errors:
 * a beat with fewer than four entries that is not the last of its section,
   or whose present entries are not contiguous from entry 0.
 
-A framing error sets ``FRAME_A`` or ``FRAME_B`` (both, where both inputs
-err together), ``HALTED`` and ``ERROR_COUNT`` (when the packet is sent). The tile is finished at once with
-the entries taken so far, and its result packet ends with ``m_axis_tuser`` =
-1. The contents of that packet are not specified beyond the packet format.
-From the error until CLEAR is written, both inputs hold ``tready`` at 1 and
-discard every beat, and no new tile starts. Software stops the memory hub,
+Each input checks its beats in order, and a beat is checked only once the
+beat ahead of it has moved on. A tile's posting beats wait for the split as
+described above, and a beat waits while a lane that it goes to is busy, so a
+faulty beat can be taken well before it is checked. The input takes no
+further beat until then. An error takes effect in the cycle where its beat
+is checked. For example, in a tile of 300 postings on each list whose second
+B posting beat holds two entries, that beat is taken while the first posting
+beat waits for the split, and both inputs then hold ``tready`` at 0 for about
+46 cycles before the error takes effect. Behind a lane that is still busy
+with the previous tile the wait is longer, and ``STATUS`` shows only
+``BUSY`` meanwhile.
+
+Beats that were taken but not checked are discarded. From the cycle after
+the check until CLEAR is written, both inputs hold ``tready`` at 1 and
+discard every beat, no new tile starts, and ``HALTED`` and ``FRAME_A`` or
+``FRAME_B`` are set. Both flags are set only where both inputs fail their
+checks in the same cycle, because after the first error the other input is
+no longer checked. ``ERROR_COUNT`` counts the tile when its packet is sent.
+The tile is finished at once with the entries taken so far, and its result
+packet ends with ``m_axis_tuser`` = 1. The contents of that packet are not
+specified beyond the packet format. Software stops the memory hub,
 writes CLEAR, pushes the next descriptors and restarts both streams at a tile
 boundary. A descriptor pushed while the block is halted is emptied by the
 CLEAR. A lane overflow also flags the tile's packet but does not halt, and
@@ -244,6 +283,11 @@ reset              minimum low time         while low
 ``reg_rst_n``      4 ``reg_clk`` cycles     ``reg_ack`` and ``reg_rdata`` are 0
 =================  =======================  ============================================
 
+These minimum times hold with ``core_clk`` at 1.0 GHz and any ``reg_clk``
+period of 5 ns or more (the register port is timed at 5 ns). ``core_rst_n``
+must also stay low for at least three ``reg_clk`` cycles, which is longer
+than 16 ``core_clk`` cycles once the ``reg_clk`` period exceeds 5.33 ns.
+
 The handshake outputs fall as soon as the reset pin falls, before any clock
 edge, so no beat and no transfer completes while a reset is asserted. Each
 reset leaves its domain's outputs low until its second clock edge after the
@@ -265,13 +309,18 @@ not completed          the value after the reset   is carried out exactly once, 
                                                    reset
 =====================  ==========================  =========================================
 
-A transfer that had not completed completes within six ``reg_clk`` cycles
-after ``core_rst_n`` rises, at the clocks' nominal periods. For example, a
-read of ``QUEUE_LEVEL`` with two descriptors queued returns 2 if it completed
-before the fall and 0 otherwise, and a push still pending at the fall leaves
-one descriptor in the queue after the reset. Software that resets the core
-domain alone must therefore not repeat a write that was still pending when
-it lowered ``core_rst_n``.
+At the clocks' nominal periods, a transfer that had not completed at the
+fall completes within six ``reg_clk`` cycles after ``core_rst_n`` rises. For
+example, a read of ``QUEUE_LEVEL`` with two descriptors queued returns 2 if
+it completed before the fall and 0 otherwise, and a push still pending at
+the fall leaves one descriptor in the queue after the reset. Software that
+resets the core domain alone must therefore not repeat a write that was
+still pending when it lowered ``core_rst_n``.
+
+A transfer made while only the core domain is in reset completes within
+eight ``reg_clk`` cycles after ``core_rst_n`` rises, at the nominal periods.
+The longest case is a transfer made in the first cycle after a register
+reset that ended just before ``core_rst_n`` rose.
 
 One case falls outside the table. ``reg_ack`` and ``reg_rdata`` are forced to
 0 without a clock, so a reset pin that falls inside the setup and hold window
@@ -289,6 +338,9 @@ Test
 ----
 
 ``test_mode`` is 1 throughout scan testing and 0 in mission mode.
+``scan_en`` must be 0 whenever ``test_mode`` is 0. It is the test enable of
+every clock gate, and at 1 in mission mode the block takes postings before
+the split and the next tile's skip beats early.
 ``test_frame`` is 1 while ``test_mode`` is 0. A mod-5
 counter on ``test_clk`` divides time into 10 ns frames of five 2 ns slots and
 is held at slot 0 while ``test_mode`` is 0. ``test_frame`` is 1 in the
@@ -344,20 +396,29 @@ port               dir  width  description
 =================  ===  =====  =============================================
 
 A tile in a lane starts with ``tile_start``, which the top raises only in a
-cycle where ``lane_idle`` is 1. The lane then takes the list A and list B
-beats of its range. Every tile gives each lane exactly one ``ld_a_last`` and
-one ``ld_b_last`` beat, which may have an empty mask. The mask of a beat is a
-contiguous run of entries and may start at any entry, because a lane's range
-can begin inside a beat. The lane merges once both lists have ended, and
-returns exactly one result packet per tile on ``dr_*``, ending with
-``dr_last``. A tile without results gives one beat with ``dr_mask`` = 0 and
-``dr_last`` = 1. ``lane_overflow`` is 1 in the cycle where the ``dr_last``
-beat is offered if that tile lost a write, and 0 otherwise. ``lane_idle`` is
-0 during reset, and ``ld_a_ready`` and ``ld_b_ready`` are 0 from the second
-``clk`` edge with ``rst_n`` low, so a lane takes no load beat from the third
-edge of its reset on (checked by the lane's own bench, ``merge_lane_tb``).
+cycle where ``lane_idle`` is 1. From the next cycle on, the lane takes the
+list A and list B beats of its range. Every tile gives each lane exactly one
+``ld_a_last`` and one ``ld_b_last`` beat, which may have an empty mask. The
+mask of a beat is a contiguous run of entries. The lane keeps only the
+position of a list's first entry and the end of its last word. Of the beats
+of a list that hold entries, only the first may therefore start after entry
+0 and only the last may end before entry 3, and every beat between them
+holds four entries. Other masks are not allowed. The lane merges once both
+lists have ended, and returns exactly one result packet per tile on
+``dr_*``, ending with ``dr_last``. A tile without results gives one beat with
+``dr_mask`` = 0 and ``dr_last`` = 1. Once ``dr_valid`` is 1, the lane holds
+it and the other ``dr_*`` outputs steady until ``dr_ready`` takes the beat.
+``lane_overflow`` is 1 while the ``dr_last`` beat of a tile that lost a
+write is offered, and 0 in every other cycle.
+
 A lane stores both lists of a tile in 256 words of four entries, list A
 from the bottom and list B from the top, one word per beat that holds an
 entry. A word that would reach the other list's words is dropped and the
 tile is flagged. The top gives an entry to lane j where j is the number of
 boundaries at or below its doc ID (see the plan for the boundaries).
+
+The lane registers ``rst_n`` once, so ``lane_idle``, ``ld_a_ready`` and
+``ld_b_ready`` are 0 from the second ``clk`` edge with ``rst_n`` low, and a
+lane takes no load beat from the third edge of its reset on (checked by the
+lane's own bench, ``merge_lane_tb``). A ``tile_start`` taken in the first
+cycle of a reset is dropped by the reset like any tile in flight.
