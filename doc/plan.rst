@@ -151,9 +151,10 @@ A lane holds at most 992 postings, which need 248 words, plus at most one
 partly filled word per list. That is under 256, and the lists of a consistent
 tile cannot meet, however lopsided the tile is. For example, 300 A and 500 B
 postings take A words 0 to 74 in rows 0 to 18 and B words 0 to 124 in rows 63
-down to 32, which leaves rows 19 to 31 free. A write that would pass into the
-other list's rows is dropped and flagged as a lane overflow. Only a skip table
-that does not match its postings can cause one.
+down to 32, which leaves rows 19 to 31 free. The two lists may share a row
+but never a word. A word that would reach the other list's words is dropped
+and flagged as a lane overflow. Only a skip table that does not match its
+postings can cause one.
 
 Merge
 ~~~~~
@@ -161,9 +162,12 @@ Merge
 MERGE_WIDTH is the number of entries a lane retires per cycle. AND keeps the
 doc IDs found in both lists, OR keeps each doc ID once, and AND-NOT keeps the
 A entries that have no match in B. On a match the term frequency and the
-impact score are each a saturating 16-bit sum. The merge of the largest lane
-is budgeted at 992/MERGE_WIDTH + 20 cycles, where the 20 cycles cover the
-prefetch, the macro read latency and the last result write.
+impact score are each a saturating 16-bit sum. Once both last beats of a
+tile have been taken and its previous results have been drained, a lane
+that holds n entries of both lists finishes its merge within
+n/MERGE_WIDTH + 20 cycles. The 20 cycles cover the prefetch, the macro read
+latency and the last result write. The lane then sends its results at four
+entries a cycle while ``dr_ready`` is 1. The largest lane holds 992 entries.
 
 ===========  =====================
 MERGE_WIDTH  largest lane's merge
@@ -212,28 +216,33 @@ handshake, with a two-flop synchronizer (``sync_2ff``) on each side.
 Tile pipeline and throughput
 ----------------------------
 
-Done one after another, a full intersection tile would take its 15 skip
-beats, the 42-cycle split, 480 posting beats and the largest lane's merge of
-516 cycles. That is 1,053 cycles, which misses the specification's 1,050
-before any bank conflict is counted. We therefore pipeline per lane. Each lane starts merging as soon as both lists
-have passed its upper boundary, drains in lane order once its merge is done,
-takes the next tile's postings once its merge is done, and starts its next
-merge once its results have been drained. At any time some lanes load while
-others merge and the drain empties a third. Tile N+1's skip tables are stored
-and split while tile N's later lanes finish.
+Done one after another, a full intersection tile would take 60 cycles to
+store its skip tables, because the skip macros take one entry a cycle, then
+the 42-cycle split, 480 posting beats and the largest lane's merge of 516
+cycles. That is 1,098 cycles, which misses the specification's 1,050 before
+any bank conflict is counted. We therefore pipeline per lane. Each lane
+starts merging as soon as both lists have passed its upper boundary, drains
+in lane order once its merge is done, takes the next tile's postings once its
+merge is done, and starts its next merge once its results have been drained.
+At any time some lanes load while others merge and the drain empties a third.
+Tile N+1's skip tables are stored and split while tile N's later lanes
+finish.
 
 Lane 0 loads its range in about 120 beats and then merges for 516 cycles. It
 is free for the next tile about 640 cycles after its range began. The other
-lanes run the same cycle, each about 120 beats later, and the inputs need only
-15 + 42 + 480 = 537 cycles a tile. Lane 0's cycle therefore sets the pace.
+lanes run the same cycle, each about 120 beats later. The inputs need
+60 + 42 + 480 = 582 cycles a tile, and the register stages between skip
+table, split and postings add about ten, which makes about 590. At
+MERGE_WIDTH 2 lane 0's cycle therefore sets the pace, and at widths 3 and 4
+the inputs do.
 
 ===========  ========================  ===================  ======================
 MERGE_WIDTH  lane cycle, load + merge  input side per tile  full intersection tile
 ===========  ========================  ===================  ======================
-1            120 + 1,012 = 1,132       537                  about 1,130, misses
-2            120 + 516 = 636           537                  about 640
-3            120 + 351 = 471           537                  about 540
-4            120 + 268 = 388           537                  about 540
+1            120 + 1,012 = 1,132       about 590            about 1,130, misses
+2            120 + 516 = 636           about 590            about 640
+3            120 + 351 = 471           about 590            about 590
+4            120 + 268 = 388           about 590            about 590
 ===========  ========================  ===================  ======================
 
 A lopsided tile stretches one lane's load. In the case that the first design
