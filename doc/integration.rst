@@ -155,11 +155,18 @@ ports                                             clock               input dela
 functional inputs (resets too, in capture)        group 0             4.0 ns / 1.0 ns
 functional outputs                                group 0                                    4.0 ns / 0
 ``test_frame``                                    test_clk                                   1.0 ns / 0
+``scan_en`` (capture)                             test_clk            500 ps / 500 ps
 ================================================  ==================  =====================  ====================
 
-``scan_en`` is held constant in every sign-off mode, so its change between
-frames is timed only by the flow, which gives it 1.5 ns from its change in
-slot 4 to every scan flop, ahead of the next frame's first pulse.
+``scan_en`` is held at 1 in shift and at 0 in mission mode, so only capture
+mode times its change. The tester changes it 0.5 ns after the rising
+``test_clk`` edge of slot 4, and capture mode takes that 500 ps as its input
+delay, minimum and maximum. From the pin the change must reach the frame and
+gate enable registers of ``test_clkgen`` by the falling edge 0.5 ns later,
+and every scan flop, clock gate and SRAM guard before the first pulse of the
+next frame. The chip's route from the tester pad must therefore give
+``scan_en`` the same delay as ``test_clk``, so that the change still arrives
+500 ps after the edge.
 
 Scan test
 ---------
