@@ -141,6 +141,8 @@ Setup uncertainty is 30 ps on ``core_clk``, 150 ps on ``reg_clk`` and 300 ps
 on the test clocks, and hold uncertainty is 8 ps. The reset pins have no
 clock. The assertion of ``core_rst_n`` must reach the block's synchronizers
 and handshake gates within 1.0 ns, and that of ``reg_rst_n`` within 5.0 ns.
+Each reset also takes ``reg_ack`` and ``reg_rdata`` low within 5.0 ns less
+their 2.0 ns output budget.
 Their release is retimed inside, so no hold is checked at either pin.
 
 Scan test (``shift.sdc`` and ``capture.sdc``). Here each port is timed

@@ -360,8 +360,8 @@ at most sixteen ``reg_clk`` cycles after its request (six at the nominal
 periods). A core reset that comes before then holds the cut transfer, which
 is then made once after the core reset like any transfer pending at its fall.
 Where the core reset overlaps the register reset, the cut transfer is
-dropped, and the core reset clears whatever the write would have changed. The first transfer after a register reset completes
-normally.
+dropped, and the core reset clears whatever the write would have changed.
+The first transfer after a register reset completes normally.
 
 Test
 ----
