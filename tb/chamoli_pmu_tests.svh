@@ -982,15 +982,21 @@ task automatic sweep_core_reset(input bit write);
     clear_block();
 endtask
 
-// reg_rst_n falls in each reg_clk cycle of a core-register write or read
+// reg_rst_n falls in each reg_clk cycle of a core-register write or read.
+// A push that the port took before the fall is made once, without an
+// acknowledge, and one it had not taken is not made. Every fall stays at
+// least 0.5 ns from a reg_clk edge, because a fall inside the window of the
+// edge that takes the request may give either outcome.
 task automatic sweep_reg_reset(input bit write);
     int cycles;
     logic [31:0] value;
     logic [31:0] level;
     bit completed;
     bit after_done;
+    bit taken;
     real fall_ns;
     real begun_ns;
+    real edge_ns;
     clear_block();
     if (!write) begin
         push_descriptor(OP_AND, 10, 10);
@@ -1002,6 +1008,7 @@ task automatic sweep_reg_reset(input bit write);
         push_descriptor(OP_AND, 10, 10);
         push_descriptor(OP_AND, 10, 10);
         @(posedge reg_clk);
+        edge_ns = $realtime;
         #(drive_skew);
         fork
             begin
@@ -1018,6 +1025,7 @@ task automatic sweep_reg_reset(input bit write);
             end
         join
         begun_ns = transfer_start_ns;
+        taken = fall_ns > edge_ns + reg_period;
         if (completed && transfer_end_ns > fall_ns)
             fail($sformatf("register reset in cycle %0d: transfer completed during the reset", k));
 
@@ -1028,8 +1036,9 @@ task automatic sweep_reg_reset(input bit write);
         if (write) begin
             if (completed && level != 32'd3)
                 fail($sformatf("push completed before a register reset: QUEUE_LEVEL %0d, expected 3", level));
-            if (!completed && level != 32'd2 && level != 32'd3)
-                fail($sformatf("register reset in cycle %0d of a push: QUEUE_LEVEL %0d, expected 2 or 3", k, level));
+            if (!completed && level != (taken ? 32'd3 : 32'd2))
+                fail($sformatf("register reset in cycle %0d of a push %s: QUEUE_LEVEL %0d, expected %0d",
+                               k, taken ? "already taken" : "not yet taken", level, taken ? 3 : 2));
             descriptor_credit = int'(level);
         end else begin
             if (completed && value != 32'd2)
@@ -1039,7 +1048,122 @@ task automatic sweep_reg_reset(input bit write);
         end
         $display("register reset %0.1f reg_clk cycles into a %s: %s, level after %0d",
                  (fall_ns - begun_ns) / reg_period, write ? "push" : "read",
-                 completed ? "completed before the reset" : "abandoned", level);
+                 completed ? "completed before the reset" : taken ? "cut after it was taken" : "cut before it was taken",
+                 level);
+    end
+    clear_block();
+endtask
+
+// reg_rst_n falls in each third of a reg_clk cycle of a push, from its
+// request until after its acknowledge would have come. The host rewrites the
+// staging registers and repeats the push only where the port had not taken
+// it (the fall came before the first reg_clk edge after the request), and two
+// tiles then show that each descriptor was queued exactly once. Every fall is
+// at least a drive skew away from a reg_clk edge.
+task automatic step_reg_reset_push();
+    int cycles;
+    int span;
+    int errors_before;
+    tile_c first;
+    tile_c second;
+    logic [31:0] value;
+    logic [31:0] level;
+    bit completed;
+    bit after_done;
+    bit taken;
+    bit repeated;
+    real edge_ns;
+    real fall_ns;
+    real rise_ns;
+    real offset;
+    real first_write;
+    string what;
+    string outcome;
+    clear_block();
+    transfer_cycles(1'b1, cycles);
+    clear_block();
+    span = 3 * (cycles + 1);
+    for (int k = 0; k <= span; k++) begin
+        errors_before = error_count;
+
+        // Empty queue, tile 1 staged
+        clear_block();
+        reg_write(ADDR_STATUS, ST_STICKY);
+        reg_write(ADDR_TILE_OP, OP_OR);
+        reg_write(ADDR_TILE_LEN_A, 32'd5);
+        reg_write(ADDR_TILE_LEN_B, 32'd3);
+
+        // Push cut by the register reset
+        @(posedge reg_clk);
+        edge_ns = $realtime;
+        #(drive_skew);
+        fork
+            reg_transfer(1'b1, ADDR_QUEUE_PUSH, 32'h0, value, completed, 1'b0, 1'b1);
+            begin
+                wait (reg_req);
+                #(reg_period * real'(k) / 3.0);
+                reg_reset_fall();
+                fall_ns = reg_fall_ns;
+                #(REG_RESET_CYCLES * reg_period);
+                reg_reset_rise();
+                rise_ns = $realtime;
+            end
+        join
+        offset = (fall_ns - transfer_start_ns) / reg_period;
+        taken = fall_ns > edge_ns + reg_period;
+        repeated = !completed && !taken;
+        if (completed)
+            what = "acknowledged, not repeated";
+        else if (taken)
+            what = "taken, not repeated";
+        else
+            what = "not taken, repeated";
+        descriptor_credit = (completed || taken) ? 1 : 0;
+
+        // Recovery, from the first cycle after the reset
+        reg_transfer(1'b1, ADDR_TILE_OP, 32'(OP_OR), value, after_done, 1'b0, 1'b1);
+        if (!after_done)
+            fail($sformatf("register reset %0.2f reg_clk cycles into a push: first write after it did not complete",
+                           offset));
+        first_write = (transfer_end_ns - rise_ns) / reg_period;
+        reg_write(ADDR_TILE_LEN_A, 32'd5);
+        reg_write(ADDR_TILE_LEN_B, 32'd3);
+        reg_expect(ADDR_TILE_OP, OP_OR, "TILE_OP rewritten after a register reset");
+        reg_expect(ADDR_TILE_LEN_A, 32'd5, "TILE_LEN_A rewritten after a register reset");
+        reg_expect(ADDR_TILE_LEN_B, 32'd3, "TILE_LEN_B rewritten after a register reset");
+        if (repeated)
+            push_descriptor(OP_OR, 5, 3);
+        reg_read(ADDR_QUEUE_LEVEL, level);
+        if (level != 32'd1)
+            fail($sformatf("register reset %0.2f reg_clk cycles into a push (%s): QUEUE_LEVEL %0d, expected 1",
+                           offset, what, level));
+
+        // Both tiles against their own descriptors
+        first = random_tile(OP_OR, 5, 3, 50);
+        second = random_tile(OP_AND, 12, 15, 50);
+        push_descriptor(OP_AND, 12, 15);
+        send_tile(first);
+        send_tile(second);
+        wait_results(5000.0);
+        check_idle_registers(32'h0, $sformatf("register reset %0.2f reg_clk cycles into a push", offset));
+
+        if (error_count == errors_before)
+            outcome = "both tiles right";
+        else
+            outcome = "wrong";
+        $display("register reset %0.2f reg_clk cycles into a push: %s, first write after it in %0.1f reg_clk cycles, %s",
+                 offset, what, first_write, outcome);
+
+        // A wrong step can leave the block halted or a tile waiting, so the
+        // next step starts from a core reset
+        if (error_count != errors_before) begin
+            fail($sformatf("register reset %0.2f reg_clk cycles into a push (%s): wrong outcome", offset, what));
+            inside_core_cycle();
+            core_reset_fall();
+            #(CORE_RESET_CYCLES * core_period);
+            core_reset_rise();
+            core_cycles(4);
+        end
     end
     clear_block();
 endtask
@@ -1322,6 +1446,7 @@ task automatic run_reset();
     sweep_core_reset(1'b0);
     sweep_reg_reset(1'b1);
     sweep_reg_reset(1'b0);
+    step_reg_reset_push();
     step_core_reset(1'b0);
     step_core_reset(1'b1);
     step_both_resets(1'b0);
