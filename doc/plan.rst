@@ -445,7 +445,8 @@ feeds only the gates that force the stream handshakes low, so that path
 stays ahead of the reset tree. ``u_core_logic_reset`` is cleared by it and
 drives the logic's tree, releasing two edges later. ``u_core_reset_reg_clk``
 runs on ``reg_clk`` and masks ``reg_ack`` for core registers while the core
-domain is in reset. The lanes' ``rst_n`` flops form a chain from the tree, so
+domain is in reset, and it makes the register port drop a core access that a
+register reset has cut where the two resets overlap. The lanes' ``rst_n`` flops form a chain from the tree, so
 lane k leaves reset k cycles after lane 0; no tile can reach a lane before
 then, because the tile queue is empty after a core reset.
 
@@ -460,11 +461,14 @@ reset           minimum low time    reason
                 cycles (16 ns)      level before the core leaves reset. That takes two ``reg_clk``
                                     edges through its synchronizer, and the first can come up to one
                                     5 ns period late, which makes 15 ns. Sixteen core cycles cover it.
-``reg_rst_n``   4 ``reg_clk``       One edge for the register domain to take its reset and drop its
-                cycles (20 ns)      request. Within the next cycle the core side sees the request drop
-                                    (three ``core_clk`` edges) and returns its acknowledge to idle.
-                                    Two more edges leave the register side's acknowledge synchronizer
-                                    at that idle level when the reset ends.
+``reg_rst_n``   4 ``reg_clk``       One edge for the register domain to take its reset and drop a
+                cycles (20 ns)      request that the port had not taken. A core access already taken
+                                    runs on to its end without an acknowledge, and the port takes no
+                                    new request until the handshake is idle, so the length need not
+                                    cover it. At the nominal periods such an access is done by the
+                                    sixth edge after its request, before the release, and the
+                                    register side's acknowledge synchronizer is then back at its idle
+                                    level.
 ==============  ==================  ==================================================================
 
 Both clocks must run during either reset, because each figure counts edges of
