@@ -204,7 +204,7 @@ lane-widths:
 # pass of its own first.
 
 TOP_SDC ?= constraints/chamoli_pmu/flow.sdc
-TOP_SDC_FILES := $(TOP_SDC) constraints/chamoli_pmu/func.sdc
+TOP_SDC_FILES := $(TOP_SDC) constraints/chamoli_pmu/func.sdc constraints/chamoli_pmu/reset_paths.sdc
 TOP_SCRIPTS ?= flow/chamoli_pmu
 TOP_RTL := $(call sources,design.json)
 TOP_INC := $(call includes,design.json)

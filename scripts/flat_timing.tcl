@@ -80,6 +80,11 @@ if {$mode eq "capture"} {
 # synchronizers are bypassed and the pins are timed as ordinary inputs.
 if {$mode eq "func"} {
     set sta_preset_clear_arcs_enabled 1
+    set reset_sdc [file join $sdc_dir reset_paths.sdc]
+    if {![file readable $reset_sdc]} {
+        stop "SDC $reset_sdc is missing"
+    }
+    reject_warnings [captured {read_sdc $reset_sdc}] "reading $reset_sdc"
     set clear_pins [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ DFFASR*"] \
         -filter "lib_pin_name == RESETN"]
     judge "reset synchronizer clear pins" [llength $clear_pins] "> 0" [expr {[llength $clear_pins] > 0}] ""

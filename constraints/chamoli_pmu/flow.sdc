@@ -39,6 +39,7 @@ set_max_transition -clock_path 60 [all_clocks]
 # edge and have no such bound, so they are cut, as are the paths to every
 # other output and to the lanes.
 set ::sta_preset_clear_arcs_enabled 1
+source [file join [file dirname [info script]] reset_paths.sdc]
 set_false_path -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers -data_pins]
 set_false_path -from [get_ports {core_rst_n reg_rst_n}] -to [get_pins u_lane*/* -filter "direction == input"]
 foreach {reset bounded} {

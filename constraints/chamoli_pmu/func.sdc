@@ -115,10 +115,6 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 # The release of core_rst_n is retimed by its synchronizer, so removal and hold
 # at the pin carry no meaning.
 set_false_path -hold -from [get_ports core_rst_n]
-# core_rst_n also takes reg_ack and reg_rdata low, through the core reset's
-# synchronizer on reg_clk and the register port's mask. Those are reg_clk
-# outputs, so the bound is reg_rst_n's below.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports core_rst_n] -to $register_outputs
 # reg_rst_n is asynchronous. Its assertion must clear both synchronizer stages
 # and pull reg_ack and reg_rdata low within one reg_clk period.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
