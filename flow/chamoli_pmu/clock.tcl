@@ -78,16 +78,15 @@ split_clock_gates $clock_gate_max_loads {u_test_clkgen.*}
 global_connect
 detailed_placement
 
-# The flow SDC limits clock-path slew to 60 ps at SS, where slews run about
-# half again as long as at TT, and route_ninth's top read 61.1 ps at TT on
-# a BUFx12f leaf of 12 loads. The leaves are BUFx12f or BUFx16f over
-# clusters of ten, which took the lane's placed tree from 66.2 to 50.7 ps
-# at SS.
+# Buffers of up to BUFx12f, with one every 40 um along the tree's wires. On
+# route_tenth, BUFx12f and BUFx16f leaves over clusters of ten took the
+# top's leaf inputs to 374.5 ps at SS and its register clock pins to
+# 89.8 ps at TT (route_ninth's tree, with these buffers: 61.1 ps at TT).
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -sink_clustering_enable \
-    -sink_clustering_size 10 \
+    -distance_between_buffers 40 \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -dont_use_dummy_load \
     -repair_clock_nets
@@ -234,6 +233,112 @@ foreach net $leaf_nets {
 }
 puts "clock: $split_leaves leaves wider than $clock_cluster_diameter um split, $leaf_copies leaf buffers added"
 
+# Branch level
+# The leaf spans hang their copies on the net above the leaves, so that on
+# route_tenth's tree each net of the third level drove 21 to 28 leaf and
+# span buffers over up to 170 x 47 um, and read up to 374.5 ps of slew at
+# SS at their inputs (the flow SDC allows 60). Every such net gets a level
+# of branch buffers: its loads are split by place until each part has at
+# most clock_branch_loads of them within clock_branch_span um (width plus
+# height), and each part gets a buffer at its middle. All loads of the net
+# take the new level, so none of them changes depth against the others.
+proc branch_parts {loads limit span} {
+    if {[llength $loads] < 2} {
+        return [list $loads]
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $loads] <= $limit && $width + $height <= $span} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [branch_parts [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                [branch_parts [lrange $sorted $half end] $limit $span]]
+}
+set branch_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [is_leaf_clock_net $net]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set loads {}
+    set repeaters 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set repeaters 0
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {$repeaters && [llength $loads] > 1} {
+        lappend branch_nets $net $loads
+    }
+}
+set branched 0
+set branch_buffers 0
+foreach {net loads} $branch_nets {
+    set parts [branch_parts $loads $clock_branch_loads [dbu $clock_branch_span]]
+    if {[llength $parts] < 2} {
+        continue
+    }
+    foreach part $parts {
+        insert_clock_buffer [lmap load $part {lindex $load 0}] $clock_branch_buffer \
+            clkbuf_branch_[incr ::clock_balance_buffers] {*}[centre_of $part]
+        incr branch_buffers
+    }
+    incr branched
+}
+puts "clock: $branched nets above the leaves branched, $branch_buffers branch buffers added"
+
+# Clock-net slew on the placement estimate at SS, reported: the nets with a
+# load pin over clock_slew_target. Copies of a net's driver beside it, in
+# rounds until none was over, piled the loads onto the nets above and took
+# the worst from 371 ps to 704 ps in a trial on route_tenth's placed top
+# (route_eleventh's record); the branch level above took it to 265 ps.
+proc clock_nets_over {target} {
+    set worst {}
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"
+            || [get_property $pin is_hierarchical]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew <= $target} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set name [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? [get_full_name $pin] : [[$iterm getNet] getName]}]
+        if {![dict exists $worst $name] || $slew > [dict get $worst $name]} {
+            dict set worst $name $slew
+        }
+    }
+    set list {}
+    dict for {name slew} $worst {
+        lappend list [list $name $slew]
+    }
+    return [lsort -real -decreasing -index 1 $list]
+}
+proc report_clock_slew {tag} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set over [clock_nets_over $::clock_slew_target]
+    puts "clock: [llength $over] clock nets over $::clock_slew_target ps at SS ($tag)"
+    foreach entry [lrange $over 0 9] {
+        puts [format "clock:   %s %.1f ps" {*}$entry]
+    }
+}
+report_clock_slew "before the balance"
+
 # Group alignment
 # Every group's flops must arrive the same time after its mux, so that the
 # lanes meet the top's flops in mission mode and every group keeps its slot
@@ -278,6 +383,8 @@ balance_clock_groups {} 1 12e-12 {} mux_inputs
 balance_clock_groups {core_clk reg_clk} 0 12e-12 \
     {core_clk u_test_clkgen.u_clk_mux_core.u_mux/Y reg_clk u_test_clkgen.u_clk_mux_reg.u_mux/Y} \
     lane_latencies
+
+report_clock_slew "after the balance"
 
 foreach name $fixed_clock_cells {
     [$block findInst $name] setPlacementStatus PLACED

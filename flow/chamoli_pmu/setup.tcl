@@ -92,6 +92,14 @@ set clock_gate_max_loads 48
 # In top_route_first one leaf buffer drove lane_rst_n[2] and [3], 180 um
 # apart, with 104.7 ps of slew at TT against 60
 set clock_cluster_diameter 30
+# Branch level over the leaves (clock.tcl)
+set clock_branch_loads 6
+set clock_branch_span 60.0
+set clock_branch_buffer BUFx12f_ASAP7_75t_R
+# Clock-net slew reported on the placement estimate at SS: the flow SDC's
+# limit is 60 ps on the routed top, and the routed lane reads about a
+# quarter more than its placed tree
+set clock_slew_target 45.0
 
 # Global routing. Only M2, M4 and M6 run horizontally in the band, and the
 # buses fill them while M7 stays nearly empty, so the horizontal layers are
