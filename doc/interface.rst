@@ -291,7 +291,8 @@ than 16 ``core_clk`` cycles once the ``reg_clk`` period exceeds 5.33 ns.
 The handshake outputs fall as soon as the reset pin falls, before any clock
 edge, so no beat and no transfer completes while a reset is asserted. Each
 reset leaves its domain's outputs low until its second clock edge after the
-pin rises, and transfers are taken from then on.
+pin rises. Beats are taken from then on, and register requests from the
+third ``reg_clk`` edge after ``reg_rst_n`` rises.
 
 A core reset empties the tile queue, clears the status flags (``HALTED``
 too) and counters, and drops every tile in flight. The register domain keeps
@@ -310,7 +311,7 @@ not completed          the value after the reset   is carried out exactly once, 
 =====================  ==========================  =========================================
 
 At the clocks' nominal periods, a transfer that had not completed at the
-fall completes within six ``reg_clk`` cycles after ``core_rst_n`` rises. For
+fall completes within seven ``reg_clk`` cycles after ``core_rst_n`` rises. For
 example, a read of ``QUEUE_LEVEL`` with two descriptors queued returns 2 if
 it completed before the fall and 0 otherwise, and a push still pending at
 the fall leaves one descriptor in the queue after the reset. Software that
@@ -331,18 +332,22 @@ repeated.
 
 A register reset clears the staging registers. The core domain keeps its
 state and tiles continue. The port takes a request at the first rising
-``reg_clk`` edge after ``reg_req`` is driven at which it is idle, and it is
-idle except in the cycle after an acknowledge. A core-register transfer that
-the port has taken runs on through a register reset to its end, without
-``reg_ack``, so a write that a register reset cuts takes effect exactly once
-or not at all, depending only on whether the port had taken its request when
-``reg_rst_n`` fell.
+``reg_clk`` edge after ``reg_req`` is driven, also where ``reg_req`` stays at
+1 over the edge that completes the transfer before it. The exceptions: no
+request is taken before the third ``reg_clk`` edge after a register reset's
+release, or before the edge after a cut transfer is made. A core-register
+transfer that the port has taken runs on through a register reset to its
+end, without ``reg_ack``, so a write that a register reset cuts takes effect
+exactly once or not at all, depending only on whether the port had taken its
+request when ``reg_rst_n`` fell and on whether a core reset overlaps the
+register reset (below).
 
 =====================  ==========================  ==============================================
 request at the fall    the write                   the host after the reset
 =====================  ==========================  ==============================================
-taken                  is carried out once         writes the staging registers again and does
-                                                   not repeat the write
+taken                  is carried out once,        writes the staging registers again and does
+                       unless a core reset         not repeat the write
+                       overlaps (below)
 not taken              is not carried out          writes the staging registers again and
                                                    repeats the write
 =====================  ==========================  ==============================================
@@ -354,14 +359,20 @@ window of the edge that takes the request leaves the outcome open, so a host
 that may reset the register domain during a write lowers ``reg_rst_n`` away
 from the rising edges of ``reg_clk``.
 
-After the release the port takes requests from the second ``reg_clk`` edge,
+After the release the port takes requests from the third ``reg_clk`` edge,
 or, where a cut transfer is still being made, from the edge after it is made,
 at most sixteen ``reg_clk`` cycles after its request (six at the nominal
 periods). A core reset that comes before then holds the cut transfer, which
 is then made once after the core reset like any transfer pending at its fall.
 Where the core reset overlaps the register reset, the cut transfer is
 dropped, and the core reset clears whatever the write would have changed.
-The first transfer after a register reset completes normally.
+The two overlap where each reset pin falls before the second rising
+``reg_clk`` edge after the other pin rises. For example, a push held over a
+core reset is dropped where ``reg_rst_n`` falls before the second rising
+``reg_clk`` edge after ``core_rst_n`` rises, and is made once where it falls
+after that edge, so ``QUEUE_LEVEL`` then reads 0 or 1. A fall inside the
+setup and hold window of that edge leaves the outcome open. The first
+transfer after a register reset completes normally.
 
 Test
 ----

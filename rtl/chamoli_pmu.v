@@ -87,7 +87,8 @@ module chamoli_pmu (
         .rst_n       (rst_reg_n)
     );
 
-    // Core reset as seen on reg_clk, for the register port's acknowledge
+    // Core reset as seen on reg_clk, for the register port's acknowledge and
+    // its hold on a taken core access
     reset_sync u_core_reset_reg_clk (
         .clk         (clk_reg),
         .rst_n_async (core_rst_n),
@@ -557,6 +558,7 @@ module chamoli_pmu (
     reg_cdc u_reg_cdc (
         .clk_reg          (clk_reg),
         .rst_reg_n        (rst_reg_n),
+        .rst_core_reg_n   (core_rst_reg_n),
         .request          (core_request),
         .index            (core_index),
         .write            (core_write),

@@ -7,7 +7,9 @@
 // the core reset pin through its own synchronizer on reg_clk. A core access
 // already taken when a register reset comes runs on to its end without an
 // acknowledge, so it is made exactly once, unless the core domain is in reset
-// too.
+// too: then it is dropped at a reg_clk edge where both resets are seen, and
+// reg_cdc drops its request at the same edge and keeps the core side from
+// taking it until an edge later.
 module reg_port (
     input  wire        clk,
     input  wire        rst_n,

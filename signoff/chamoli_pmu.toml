@@ -50,8 +50,8 @@ reason = "scan chains are swapped in and stitched by the flow after synthesis; t
 # Register handshake between reg_clk and core_clk (reg_cdc), and the reset pins
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_cdc.ack_reg", "u_reg_cdc.req_reg"]
-reason = "request and acknowledge levels of the four-phase handshake, each into a two-flop synchronizer (u_req_sync on core_clk, u_ack_sync on reg_clk)"
+from = ["u_reg_cdc.ack_reg", "u_reg_cdc.req_reg", "u_reg_cdc.open_reg"]
+reason = "request and acknowledge levels of the four-phase handshake, and the register port's view of the core reset that lets the core side take a request after a core reset, each into a two-flop synchronizer (u_req_sync and u_open_sync on core_clk, u_ack_sync on reg_clk)"
 
 [[crossing]]
 scheme = "reset"

@@ -1168,6 +1168,74 @@ task automatic step_reg_reset_push();
     clear_block();
 endtask
 
+// A push taken by the port and held over a core reset, with a register reset
+// whose fall is stepped in 0.4 ns steps from 13 ns before to 13 ns after the
+// core reset's release. Interface, Resets: the resets overlap, and the cut
+// push is dropped, where reg_rst_n falls before the second rising reg_clk edge
+// after core_rst_n rises; where it falls after that edge, the held push is
+// made once. The core reset falls 0.5 to 4.5 ns after the edge that takes the
+// push, before the core side can make it, and lasts 16 to 19 core_clk cycles.
+task automatic step_reset_release_push();
+    logic [31:0] value;
+    logic [31:0] level;
+    bit completed;
+    real take_ns;
+    real core_low;
+    real second_edge_ns;
+    real offset;
+    int expected;
+    clear_block();
+    for (int k = 0; k <= 65; k++) begin
+        clear_block();
+        reg_write(ADDR_STATUS, ST_STICKY);
+        reg_write(ADDR_TILE_OP, OP_OR);
+        reg_write(ADDR_TILE_LEN_A, 32'd3);
+        reg_write(ADDR_TILE_LEN_B, 32'd2);
+        core_low = core_period * real'(16 + k % 4);
+        second_edge_ns = 0.0;
+        @(posedge reg_clk);
+        #(drive_skew);
+        fork
+            reg_transfer(1'b1, ADDR_QUEUE_PUSH, 32'h0, value, completed, 1'b0, 1'b1);
+            begin
+                wait (reg_req);
+                @(posedge reg_clk);
+                take_ns = $realtime;
+                #(0.5 + 0.5 * real'(k % 9));
+                core_reset_fall();
+                fork
+                    begin
+                        #(core_low);
+                        core_reset_rise();
+                        @(posedge reg_clk);
+                        @(posedge reg_clk);
+                        second_edge_ns = $realtime;
+                    end
+                    begin
+                        #(core_low - 13.0 + 0.4 * real'(k));
+                        reg_reset_fall();
+                        #(REG_RESET_CYCLES * reg_period);
+                        reg_reset_rise();
+                    end
+                join
+            end
+        join
+        offset = reg_fall_ns - core_rise_ns;
+        expected = reg_fall_ns > second_edge_ns ? 1 : 0;
+        if (completed)
+            fail($sformatf("register reset %0.2f ns after the core release: the held push was acknowledged", offset));
+        reg_read(ADDR_QUEUE_LEVEL, level);
+        $display("register reset %0.2f ns after the core release (%0.2f ns before its second reg_clk edge): QUEUE_LEVEL %0d",
+                 offset, second_edge_ns - reg_fall_ns, level);
+        if (level != 32'(expected))
+            fail($sformatf("register reset %0.2f ns after the core release, %0.2f ns before its second reg_clk edge, into a held push: QUEUE_LEVEL %0d, expected %0d",
+                           offset, second_edge_ns - reg_fall_ns, level, expected));
+        descriptor_credit = 0;
+    end
+    clear_block();
+    reg_expect(ADDR_QUEUE_LEVEL, 32'h0, "QUEUE_LEVEL after the held-push steps");
+endtask
+
 // Both resets together at their minimum lengths, from a random state
 task automatic reset_both(input int trial);
     tile_c tiles [$];
@@ -1270,7 +1338,7 @@ endfunction
 // state before the reset. Any other completes only after the reset, within
 // READ_AFTER_RESET reg_clk cycles of the rise: a read returns the value after
 // the reset and a push is carried out exactly once.
-localparam int READ_AFTER_RESET = 6;
+localparam int READ_AFTER_RESET = 7;
 
 task automatic step_core_reset(input bit write);
     int cycles;
@@ -1447,6 +1515,7 @@ task automatic run_reset();
     sweep_reg_reset(1'b1);
     sweep_reg_reset(1'b0);
     step_reg_reset_push();
+    step_reset_release_push();
     step_core_reset(1'b0);
     step_core_reset(1'b1);
     step_both_resets(1'b0);
