@@ -78,15 +78,20 @@ split_clock_gates $clock_gate_max_loads {u_test_clkgen.*}
 global_connect
 detailed_placement
 
-# Buffers of up to BUFx12f, with one every 40 um along the tree's wires. On
-# route_tenth, BUFx12f and BUFx16f leaves over clusters of ten took the
-# top's leaf inputs to 374.5 ps at SS and its register clock pins to
-# 89.8 ps at TT (route_ninth's tree, with these buffers: 61.1 ps at TT).
+# Buffers of up to BUFx12f. On route_tenth, BUFx12f and BUFx16f leaves over
+# clusters of ten took the top's leaf inputs to 374.5 ps at SS and its
+# register clock pins to 89.8 ps at TT; route_ninth's tree, with these
+# buffers, read 61.1 ps at TT. A buffer every clock_buffer_distance um of
+# tree wire, where that is over 0 (setup.tcl).
+set buffer_distance {}
+if {$clock_buffer_distance > 0} {
+    set buffer_distance [list -distance_between_buffers $clock_buffer_distance]
+}
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -sink_clustering_enable \
-    -distance_between_buffers 40 \
+    {*}$buffer_distance \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -dont_use_dummy_load \
     -repair_clock_nets
@@ -242,6 +247,7 @@ puts "clock: $split_leaves leaves wider than $clock_cluster_diameter um split, $
 # most clock_branch_loads of them within clock_branch_span um (width plus
 # height), and each part gets a buffer at its middle. All loads of the net
 # take the new level, so none of them changes depth against the others.
+# Only where clock_branch_loads is over 0 (setup.tcl).
 proc branch_parts {loads limit span} {
     if {[llength $loads] < 2} {
         return [list $loads]
@@ -286,6 +292,9 @@ foreach net [$block getNets] {
 }
 set branched 0
 set branch_buffers 0
+if {$clock_branch_loads <= 0} {
+    set branch_nets {}
+}
 foreach {net loads} $branch_nets {
     set parts [branch_parts $loads $clock_branch_loads [dbu $clock_branch_span]]
     if {[llength $parts] < 2} {

@@ -92,8 +92,14 @@ set clock_gate_max_loads 48
 # In top_route_first one leaf buffer drove lane_rst_n[2] and [3], 180 um
 # apart, with 104.7 ps of slew at TT against 60
 set clock_cluster_diameter 30
-# Branch level over the leaves (clock.tcl)
-set clock_branch_loads 6
+# A buffer every clock_buffer_distance um of tree wire, and a branch level
+# over the leaves with at most clock_branch_loads loads a buffer within
+# clock_branch_span um (clock.tcl); 0 leaves either out. With 40 um and six
+# loads within 60 um, route_eleventh's routed top read 92.5 ps at TT at its
+# register clock pins and up to 248.2 ps at SS at the branch buffers' own
+# inputs, against 61.1 ps at TT on route_ninth's tree without them.
+set clock_buffer_distance 0
+set clock_branch_loads 0
 set clock_branch_span 60.0
 set clock_branch_buffer BUFx12f_ASAP7_75t_R
 # Clock-net slew reported on the placement estimate at SS: the flow SDC's
