@@ -1,5 +1,5 @@
 Clock-tree slew trials, the lane's clock swaps and the top rebuilt (route_eleventh)
-==================================================================================
+===================================================================================
 
 ``make signoff THREADS=11 SIDE_CORES=3`` at commit 398bd22, in the build
 folder of route_tenth. The lane's stages up to its detailed route were
