@@ -105,6 +105,11 @@ route_ninth          merge_lane   sign-off      +5.2       0         +9.6       
 route_ninth          chamoli_pmu  global route  -52.3      -2.18     +2.3       \-        \-   7,282
 route_ninth          chamoli_pmu  sign-off      -4.8(11)   -0.005    -3.3       \-        8    7,287
 top_eco_second       chamoli_pmu  sign-off      +4.5(12)   0         +5.4       \-        0    7,288
+route_tenth          merge_lane   sign-off      +10.3      0         +3.2       \-        0    4,331
+route_tenth          chamoli_pmu  sign-off      -16.2(13)  \-        +6.6       \-        0    7,409
+route_eleventh       merge_lane   sign-off      +3.4       0         +3.3       \-        0    4,331
+route_eleventh       chamoli_pmu  global route  -104.7     -5.47     -18.9      \-        \-   \-
+route_eleventh       chamoli_pmu  sign-off      -5.4(14)   -0.012    +6.1       \-        1    7,313
 ===================  ===========  ============  =========  ========  =========  ========  ===  ==========
 
 (1) The whole sign-off run of the third route, stopped after 281 s once it
@@ -172,3 +177,10 @@ routed top of ``route_ninth`` with the ECO stage's second form and the lane
 of route_ninth, which its last stages rebuilt unchanged
 (``top_eco_second.rst``). The run ended ``SIGNOFF OPEN`` on port-register
 skew and the tool-limited IR.
+
+(13) Func at SS; the run ended ``SIGNOFF FAIL`` at both levels on clock-pin
+slew at TT (lane 64.9 ps, top 89.8 ps) and more (``route_tenth.rst``).
+
+(14) Output setup in func at SS, ``u_lane3/scan_out[3]`` to
+``scan_out[58]``; one routing marker; clock-pin slew at TT 92.5 ps at the
+top and 61.44 ps in the lane (``route_eleventh.rst``).
