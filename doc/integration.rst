@@ -250,10 +250,13 @@ that power, and ``make ir`` checks both levels added at 1.25 times it and in
 scan shift, where half of every chain's flops toggle each shift cycle and
 the SRAMs idle at 0.2 mW.
 
-In the build of ``top_eco_second`` both sums are inside the limit
-(``runs/top_eco_second.rst``, static drop at TT, 0.7 V). The block draws
-180.6 mW in the functional window, 124 mW of it in the SRAMs, and 23.0 mW
-in shift.
+In the build of ``top_eco_second`` both sums were inside the limit
+(``runs/top_eco_second.rst``, static drop at TT, 0.7 V), as they are in
+that of ``route_eleventh`` (1.917% VDD and 1.857% VSS functional, 0.310%
+and 0.226% in shift, ``runs/route_eleventh.rst``). The table is
+top_eco_second's, whose record gives the split by level. The block drew
+180.6 mW in the functional window there, 124 mW of it in the SRAMs, and
+23.0 mW in shift.
 
 =========  ====  =========  =========  ======
 workload   rail  lane       top        sum
@@ -268,7 +271,7 @@ At the top, each lane is drawn as tiles of its M6 strap grid, each with
 the power that the lane's own run finds under it, because the grid solver
 draws a macro's current at one point of each of its supply pin shapes. The
 sign-off command draws each lane's current on the lane's centre line, and
-reads 2.22% on VDD against the top's 1.8% (``runs/top_eco_second.rst``).
+reads 2.27% on VDD against the top's 1.8% (``runs/route_twelfth.rst``).
 That row stays open as a tool limitation, and the tiled figure above stands
 in for it.
 
@@ -355,40 +358,40 @@ it is taken as the first beat of a new tile.
 Sign-off status
 ---------------
 
-The lane has ``SIGNOFF PASS``; the top has not. Run ``route_ninth``
-(``runs/route_ninth.rst``) built both levels with ``make signoff`` in a
-build folder that started empty (stopped once after the top's detailed
-route and taken on at a later commit), and run ``top_eco_second``
-(``runs/top_eco_second.rst``) ran the top again from its ECO stage on that
-routed top, and the lane's last stages, which gave the same lane. Judged
-with the project's sign-off command, the lane passes every check and the
-top's run ends ``SIGNOFF OPEN``: port-register skew, and the sign-off IR as
-a tool limitation. The hand-off views of ``make views`` come from the routed
-databases of ``top_eco_second``. The top's final parasitics of route_ninth
-had no via resistance (the ECO route's database had lost it); those of
-top_eco_second have it, as sign-off's extraction does.
+Neither level is signed off. Run ``route_twelfth``
+(``runs/route_twelfth.rst``) built the top with ``make signoff`` at commit
+ae160a9 on the lane that run ``route_eleventh`` (``runs/route_eleventh.rst``)
+built at commit 398bd22, and signed both again. Judged with the project's
+sign-off command, the lane ends ``SIGNOFF OPEN`` (clock-pin slew at TT,
+under its pending row) and the top ends ``SIGNOFF FAIL`` (setup, port
+skew, clock-pin slew and the power record; IR open as a tool limitation).
+The hand-off views of ``make views`` come from these routed databases.
 
-=======================================  ========  ======================================================  ============
+=======================================  ========  ======================================================  ==============
 item                                     state     figure                                                  record
-=======================================  ========  ======================================================  ============
-lane sign-off                            closed    ``SIGNOFF PASS``, 29 checks; no router marker           top_eco_second
-lane setup and hold, every mode          closed    +5.2 ps setup, +9.6 ps hold                             top_eco_second
-lane slew, LVS, DRC and IR               closed    every pin within 0.32 ns, IR 0.348%                     route_ninth
-shift simulation, both levels            closed    every chain passes at zero delay, SS and FF             top_eco_second
-IR, both levels added, own script        closed    1.644% VDD, 1.694% VSS against 3%; top 1.345% and       top_eco_second
-                                                   1.370% against its 2.25% share, lanes as tiles
-top gate-level simulation                closed    every test, test mode included                          top_eco_second
-top setup and hold, every mode           closed    setup +4.5 ps at SS, hold +5.4 ps at FF; test modes     top_eco_second
-                                                   met at SS, TT and FF
-top clock-pin and data slew              closed    clock pins 58.9 ps at TT against 60; data pins          top_eco_second
-                                                   within 0.32 ns
-top routing, DRC and LVS                 closed    no router marker; kit deck and LVS pass                 top_eco_second
-reset assertion to the handshakes        closed    466.2 to 484.9 ps against 550 ps at SS                  top_eco_second
-group offsets in test                    closed    1.907 to 2.123 ns against 2.0 +- 0.2 ns                 top_eco_second
-top port-register skew                   open      79.9 ps at SS against 50 ps, early side on RVT          top_eco_second
-                                                   leaf buffers; 57.7 ps TT, 68.5 ps FF
-flat timing and clock skew               open      setup -56.4 ps top to lane; hold -14.8 ps at FF on      top_eco_second
-                                                   input ports; ``core_clk`` skew 121.7 ps at SS
-top IR, sign-off                         open      2.220% VDD, 2.246% VSS against 1.8%; a tool             top_eco_second
+=======================================  ========  ======================================================  ==============
+lane sign-off                            open      ``SIGNOFF OPEN``, 28 checks; clock-pin slew 61.44 ps    route_twelfth
+                                                   at TT at 3 pins
+lane setup and hold, every mode          closed    +3.4 ps setup, +3.3 ps hold                             route_twelfth
+lane LVS, DRC and IR                     closed    no router marker, IR 0.364%                             route_twelfth
+shift simulation, lane                   closed    every chain passes at zero delay, SS and FF             route_twelfth
+shift simulation, top                    closed    every chain passes at zero delay, SS and FF             route_eleventh
+IR, both levels added, own script        closed    1.917% VDD, 1.857% VSS against 3%                       route_eleventh
+top gate-level simulation                closed    every test, test mode included                          route_twelfth
+top hold, every mode                     closed    +3.3 ps                                                 route_twelfth
+top setup                                open      func -43.6 ps at SS into split clock-gate enables;      route_twelfth
+                                                   output -19.1 ps at ``scan_out[63]``
+top clock-pin slew                       open      82.7 ps at TT against 60 at 7 pins of one distributor   route_twelfth
+                                                   tap
+top port-register skew                   open      76.7 ps at SS against 50 ps,                            route_twelfth
+                                                   ``u_stream_b.spare_valid_reg`` late
+top routing, DRC and LVS                 closed    no router marker; kit deck and LVS pass                 route_twelfth
+reset assertion to the handshakes        closed    488.4 to 517.6 ps against 550 ps at SS                  route_twelfth
+group offsets in test                    closed    1.867 to 2.137 ns against 2.0 +- 0.2 ns                 route_twelfth
+flat timing and clock skew               open      setup -43.6 ps at SS; hold met; ``core_clk`` skew       route_twelfth
+                                                   133.4 ps at SS
+clock-tree slew at SS                    open      203.8 ps in the top, 121.7 ps in the lanes, against 60  route_twelfth
+                                                   ps
+top IR, sign-off                         open      2.272% VDD, 2.298% VSS against 1.8%; a tool             route_twelfth
                                                    limitation, with the own script standing in
-=======================================  ========  ======================================================  ============
+=======================================  ========  ======================================================  ==============

@@ -110,6 +110,8 @@ route_tenth          chamoli_pmu  sign-off      -16.2(13)  \-        +6.6       
 route_eleventh       merge_lane   sign-off      +3.4       0         +3.3       \-        0    4,331
 route_eleventh       chamoli_pmu  global route  -104.7     -5.47     -18.9      \-        \-   \-
 route_eleventh       chamoli_pmu  sign-off      -5.4(14)   -0.012    +6.1       \-        1    7,313
+route_twelfth        chamoli_pmu  global route  -163.6     -6.82     -12.6      \-        \-   \-
+route_twelfth        chamoli_pmu  sign-off      -43.6(15)  \-        +3.3       \-        0    7,334
 ===================  ===========  ============  =========  ========  =========  ========  ===  ==========
 
 (1) The whole sign-off run of the third route, stopped after 281 s once it
@@ -184,3 +186,7 @@ slew at TT (lane 64.9 ps, top 89.8 ps) and more (``route_tenth.rst``).
 (14) Output setup in func at SS, ``u_lane3/scan_out[3]`` to
 ``scan_out[58]``; one routing marker; clock-pin slew at TT 92.5 ps at the
 top and 61.44 ps in the lane (``route_eleventh.rst``).
+
+(15) Func at SS, enables of the split clock gates; output setup -19.1 ps;
+port-register skew 76.7 ps and clock-pin slew 82.7 ps at TT; the lane of
+route_eleventh, ``SIGNOFF OPEN`` (``route_twelfth.rst``).

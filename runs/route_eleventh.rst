@@ -135,7 +135,8 @@ The make run took 15,511 s (the top's clock stage 940 s, global route
   at FF 240.9 and 84.5 ps); the cell report passes (hold buffers 8.27% of
   the lane's cell area, 4.67% of the top's own, 7.20% over the whole
   design); the own IR script passes (1.917% VDD, 1.857% VSS functional over
-  both levels); the shift simulations pass.
+  both levels, 0.310% and 0.226% in shift; the top's share 1.475% and
+  1.402%); the shift simulations pass.
 
 So the branch level lowered the slew of the nets that it split at the
 clock stage, but its own buffers' input nets, long wires over the band,
