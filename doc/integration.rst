@@ -375,7 +375,7 @@ lane sign-off                            open      ``SIGNOFF OPEN``, 28 checks; 
 lane setup and hold, every mode          closed    +3.4 ps setup, +3.3 ps hold                             route_twelfth
 lane LVS, DRC and IR                     closed    no router marker, IR 0.364%                             route_twelfth
 shift simulation, lane                   closed    every chain passes at zero delay, SS and FF             route_twelfth
-shift simulation, top                    closed    every chain passes at zero delay, SS and FF             route_eleventh
+shift simulation, top                    closed    every chain passes at zero delay, SS and FF             route_twelfth
 IR, both levels added, own script        closed    1.917% VDD, 1.857% VSS against 3%                       route_eleventh
 top gate-level simulation                closed    every test, test mode included                          route_twelfth
 top hold, every mode                     closed    +3.3 ps                                                 route_twelfth

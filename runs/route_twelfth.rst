@@ -125,7 +125,8 @@ Own scripts on this build:
   FF 193.0 and 78.7 ps);
 * the cell report passes (hold buffers 5.33% of the top's own cell area,
   7.40% over the whole design; SLVT 0.2% of cells);
-* the lane's shift simulation passes at zero delay, SS and FF.
+* the shift simulations pass at zero delay, SS and FF (lane 5,725 bits
+  in 11 chains, top 34,678 bits in 66 chains).
 
 Checks seen to fail on a bad input
 ----------------------------------
