@@ -125,6 +125,9 @@ Own scripts on this build:
   FF 193.0 and 78.7 ps);
 * the cell report passes (hold buffers 5.33% of the top's own cell area,
   7.40% over the whole design; SLVT 0.2% of cells);
+* the own IR script passes (static drop at 0.7 V, 1.25 times the
+  power: 1.690% VDD and 1.857% VSS functional over both levels, the top's
+  share 1.249% and 1.402% against 2.25%; shift 0.265% on each rail);
 * the shift simulations pass at zero delay, SS and FF (lane 5,725 bits
   in 11 chains, top 34,678 bits in 66 chains).
 
