@@ -98,6 +98,7 @@ set edits [open $clock_edits_file w]
 set late_nets [open $late_nets_file w]
 init_free_sites
 set port_inserted 0
+set early_chains {}
 set port_report [open [file join $report_dir eco_port.txt] w]
 puts $port_report "# clock net, its port registers' arrival less the mean by corner (ps, earliest and latest), action"
 dict for {net entry} $port_nets {
@@ -159,29 +160,10 @@ dict for {net entry} $port_nets {
             puts $port_report [list $net $ranges "left: no chain fits"]
             continue
         }
-        # Placed from the driver's input back along its net: each cell
-        # takes the pin of the one before, in the order of the lines
-        set master_object [[ord::get_db] findMaster $port_cell]
-        set load_name ${driver_name}/A
-        lassign [[$driver findITerm A] getAvgXY] found x y
-        for {set step 0} {$step < $chosen} {incr step} {
-            set place [free_place [$master_object getWidth] $x $y]
-            if {$place eq ""} {
-                flow_fail "no free site for a clock delay buffer near $driver_name"
-            }
-            lassign $place at row_y orient
-            take $at $row_y [expr {$at + [$master_object getWidth]}] [expr {$row_y + $row_height}]
-            set name clock_port_eco_[incr port_inserted]
-            puts $edits [list insert $name $port_cell $load_name $at $row_y $orient]
-            set load_name $name/A
-            set x [expr {$at + [$master_object getWidth] / 2}]
-            set y [expr {$row_y + $row_height / 2}]
-        }
         set delays [lmap corner $port_corners {format "%s %.1f" $corner [expr {$chosen * [dict get $port_delay $corner]}]}]
         set launch [expr {[dict exists $port_launch $net SS] ? [dict get $port_launch $net SS] : "none"}]
         set hold [expr {[dict exists $port_hold $net FF] ? [dict get $port_hold $net FF] : "none"}]
-        puts "eco: port registers on $net early ($ranges): $chosen x $port_cell before $driver_name ($delays); launch setup at SS $launch ps, capture hold at FF $hold ps"
-        puts $port_report [list $net $ranges "$chosen x $port_cell before $driver_name" $delays "launch setup SS $launch" "capture hold FF $hold"]
+        dict set early_chains $net [list $chosen $driver_name $ranges $delays $launch $hold]
         continue
     }
     if {$late} {
@@ -241,12 +223,260 @@ dict for {net entry} $port_nets {
         puts $port_report [list $net $ranges "[join $moved {, }] moved beside $beside"]
     }
 }
+
+# A chain of port_cell before a load pin, placed from the pin back along
+# its net: each cell takes the pin of the one before, in the order of the
+# lines
+proc port_chain {load_name count} {
+    set block [ord::get_db_block]
+    set master_object [[ord::get_db] findMaster $::port_cell]
+    lassign [[$block findITerm $load_name] getAvgXY] found x y
+    for {set step 0} {$step < $count} {incr step} {
+        set place [free_place [$master_object getWidth] $x $y]
+        if {$place eq ""} {
+            flow_fail "no free site for a clock delay buffer near $load_name"
+        }
+        lassign $place at row_y orient
+        take $at $row_y [expr {$at + [$master_object getWidth]}] [expr {$row_y + $::row_height}]
+        set name clock_port_eco_[incr ::port_inserted]
+        puts $::edits [list insert $name $::port_cell $load_name $at $row_y $orient]
+        set load_name $name/A
+        set x [expr {$at + [$master_object getWidth] / 2}]
+        set y [expr {$row_y + $::row_height / 2}]
+    }
+}
+
+# The clock gate above a net's driver, up through buffers alone, and the
+# clock nets under a gate that reach registers, down through buffers alone
+proc gate_above_driver {driver_name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $driver_name]
+    for {set level 0} {$level < 4} {incr level} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $inst
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+    }
+    return ""
+}
+proc register_nets_below {gate} {
+    set found {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                dict set found [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Chains that every register net under one clock gate takes go once before
+# the gate's clock pin instead, so that the gate takes its clock as late as
+# its registers: its enable then has that much more of the cycle. On
+# route_twelfth's top, the port step put a BUFx2 before each of the four
+# leaf drivers under each split gate of u_stream_b's spare registers, whose
+# enables from u_distributor.u_fanout_b then missed setup by up to 43.6 ps
+# at SS against a gate that took its clock 255 ps before those registers.
+set hoisted {}
+dict for {net entry} $early_chains {
+    set gate [gate_above_driver [lindex $entry 1]]
+    if {$gate eq "" || [dict exists $hoisted [$gate getName]]} {
+        continue
+    }
+    set below [register_nets_below $gate]
+    set count ""
+    foreach other $below {
+        if {![dict exists $early_chains $other]} {
+            set count 0
+            break
+        }
+        set other_count [lindex [dict get $early_chains $other] 0]
+        set count [expr {$count eq "" ? $other_count : min($count, $other_count)}]
+    }
+    if {$count eq "" || $count == 0} {
+        continue
+    }
+    port_chain [$gate getName]/CLK $count
+    dict set hoisted [$gate getName] $count
+    foreach other $below {
+        set other_entry [dict get $early_chains $other]
+        dict set early_chains $other [lreplace $other_entry 0 0 [expr {[lindex $other_entry 0] - $count}]]
+    }
+    puts "eco: $count x $port_cell before [$gate getName]/CLK for its [llength $below] register nets"
+    puts $port_report [list [$gate getName] "$count x $port_cell before the gate's clock pin for [join $below {, }]"]
+}
+dict for {net entry} $early_chains {
+    lassign $entry count driver_name ranges delays launch hold
+    if {$count > 0} {
+        port_chain $driver_name/A $count
+    }
+    puts "eco: port registers on $net early ($ranges): $count x $port_cell before $driver_name and the chain above its gate, if any ($delays in all); launch setup at SS $launch ps, capture hold at FF $hold ps"
+    puts $port_report [list $net $ranges "$count x $port_cell before $driver_name" $delays "launch setup SS $launch" "capture hold FF $hold"]
+}
+
 close $edits
 close $late_nets
 close $port_report
 set ::env(ECO_CLOCK_EDITS) $clock_edits_file
 set applied [apply_clock_edits]
 puts "eco: [llength $applied] clock edits for the port registers"
+
+# Setup edits, found in a session at SS in mission mode against the
+# sign-off SDC (eco_setup_edits.tcl) on the port-register edits, before any
+# swap. On route_twelfth's top, after the whole ECO stage, two kinds of path
+# still missed at sign-off where threshold-voltage swaps had no more to
+# give: the enables of split clock gates in u_stream_b and the
+# distributor's taps from u_distributor.u_fanout_b's stage registers
+# (-43.6 ps), whose worst launching register took its clock two buffer
+# levels below its own gate's output, 4 um away; and the lanes' scan
+# outputs to the top's scan_out ports in mission mode (-19.1 ps), over
+# chains of BUFx2 to BUFx5 across the die. A larger drive takes the
+# threshold voltage that the trial swaps gave its cell. The edits are made
+# here and the
+# main pass times them on their extracted wires, in its swap and hold
+# searches; the clock swaps for late port registers below, which time the
+# port-register edits alone, don't see them.
+# The edits are chosen on the timing that the main pass's swaps will give:
+# a trial swap search of the same kind as its search in func at SS
+# (eco_swaps.tcl, 12 ps of margin) comes first, and its list serves only
+# the setup session. Without it, on route_twelfth's routed top before any
+# swap, the enables read -152.9 ps at SS, and the session moved the clock
+# pin of another register and sized cells in the threshold voltage that
+# the swaps then change.
+set trial_swaps_file [file join $build_dir eco_clock_trial_swaps.txt]
+file delete $trial_swaps_file
+set log [file join $build_dir logs eco_clock_trial_swaps.log]
+if {[catch {exec env SDC_FILE=[file join $flow_dir .. constraints $level func.sdc] ECO_SWAP_CORNER=SS \
+        ECO_SETUP_MARGIN=12 ECO_SPEF=$spef ECO_SWAPS_BASE=$swaps_file ECO_SWAPS=$trial_swaps_file \
+        ECO_CLOCK_EDITS=$clock_edits_file openroad -exit -no_init -threads $::env(THREADS) \
+        [file join $flow_dir lib eco_swaps.tcl] > $log 2>@1} message]} {
+    flow_fail "trial swap search: $message (log in $log)"
+}
+if {![file readable $trial_swaps_file]} {
+    flow_fail "the trial swap search wrote no list (log in $log)"
+}
+set setup_edits_file [file join $build_dir eco_clock_setup_edits.txt]
+file delete $setup_edits_file
+set log [file join $build_dir logs eco_setup_edits.log]
+if {[catch {exec env CORNER=SS ECO_SPEF=$spef ECO_SWAPS_BASE=$trial_swaps_file ECO_CLOCK_EDITS=$clock_edits_file \
+        ECO_SETUP_EDITS=$setup_edits_file ECO_SETUP_EDIT_MARGIN=10 ECO_LAUNCH_REACH=20 ECO_LAUNCH_MAX=4 \
+        ECO_SIZE_MAX=40 openroad -exit -no_init -threads $::env(THREADS) \
+        [file join $flow_dir lib eco_setup_edits.tcl] > $log 2>@1} message]} {
+    flow_fail "setup edit session: $message (log in $log)"
+}
+if {![file readable $setup_edits_file]} {
+    flow_fail "the setup edit session wrote no list (log in $log)"
+}
+set channel [open $setup_edits_file]
+set setup_lines [split [string trim [read $channel]] \n]
+close $channel
+set setup_slack ""
+set setup_moves 0
+set setup_sizes 0
+foreach line $setup_lines {
+    switch -- [lindex $line 0] {
+        connect {
+            if {[llength $line] != 3} {
+                flow_fail "setup edit session: unread line $line"
+            }
+            lassign $line - pin_name net_name
+            set pin [$block findITerm $pin_name]
+            set net [$block findNet $net_name]
+            if {$pin eq "NULL" || $net eq "NULL" || [$pin getNet] eq "NULL"} {
+                flow_fail "setup edit $line names no connected pin or no net"
+            }
+            set old_net [$pin getNet]
+            $pin disconnect
+            $pin connect $net
+            # The ECO stage routes again the nets of every instance that it
+            # finds changed against its list from before the edits (eco.tcl).
+            # A pin moved to another net changes no instance, so a buffer on
+            # each of the two nets leaves that list: the old net's driver
+            # and a buffer that the new net drives, whose nets are then
+            # routed again with the register's new clock wire.
+            set driver [$old_net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                flow_fail "setup edit $line: the old clock net has no buffer driving it"
+            }
+            dict unset before [[$driver getInst] getName]
+            set load ""
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    set load [$iterm getInst]
+                    break
+                }
+            }
+            if {$load eq ""} {
+                flow_fail "setup edit $line: the new clock net drives no buffer"
+            }
+            dict unset before [$load getName]
+            incr setup_moves
+            puts "eco: setup edit: $pin_name from [$old_net getName] onto $net_name"
+        }
+        resize {
+            if {[llength $line] != 3} {
+                flow_fail "setup edit session: unread line $line"
+            }
+            lassign $line - name master_name
+            set inst [$block findInst $name]
+            set master_object [[ord::get_db] findMaster $master_name]
+            if {$inst eq "NULL" || $master_object eq "NULL"} {
+                flow_fail "setup edit $line names no instance or master"
+            }
+            # The larger cell goes to the nearest free place, and its nets
+            # are routed again (eco.tcl)
+            set box [$inst getBBox]
+            set place [free_place [$master_object getWidth] [expr {([$box xMin] + [$box xMax]) / 2}] \
+                           [expr {([$box yMin] + [$box yMax]) / 2}]]
+            if {$place eq ""} {
+                puts "eco: setup edit: no free site for $name in $master_name: left"
+                continue
+            }
+            lassign $place at row_y orient
+            take $at $row_y [expr {$at + [$master_object getWidth]}] [expr {$row_y + $row_height}]
+            set old_master [[$inst getMaster] getName]
+            if {![$inst swapMaster $master_object]} {
+                flow_fail "setup edit $line: $name can't take $master_name"
+            }
+            $inst setOrient $orient
+            $inst setLocation $at $row_y
+            $inst setPlacementStatus PLACED
+            incr setup_sizes
+            puts "eco: setup edit: $name from $old_master to $master_name at ($at, $row_y)"
+        }
+        slack {
+            set setup_slack [lrange $line 1 2]
+        }
+        default {
+            flow_fail "setup edit session: unread line $line"
+        }
+    }
+}
+if {$setup_slack eq ""} {
+    flow_fail "setup edit session: no slack line (log in $log)"
+}
+puts "eco: $setup_moves clock pins and $setup_sizes larger drives for setup; worst slack at SS in that session [lindex $setup_slack 0] ps before and [lindex $setup_slack 1] ps after"
 
 # The late nets' drivers to SLVT, kept where setup at their registers holds
 set added [swap_session "the clock swaps for late port registers" eco_clock_swaps.tcl \
