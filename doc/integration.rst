@@ -358,40 +358,44 @@ it is taken as the first beat of a new tile.
 Sign-off status
 ---------------
 
-Neither level is signed off. Run ``route_twelfth``
-(``runs/route_twelfth.rst``) built the top with ``make signoff`` at commit
-ae160a9 on the lane that run ``route_eleventh`` (``runs/route_eleventh.rst``)
-built at commit 398bd22, and signed both again. Judged with the project's
-sign-off command, the lane ends ``SIGNOFF OPEN`` (clock-pin slew at TT,
-under its pending row) and the top ends ``SIGNOFF FAIL`` (setup, port
-skew, clock-pin slew and the power record; IR open as a tool limitation).
-The hand-off views of ``make views`` come from these routed databases.
+Neither level is signed off. Run ``route_thirteenth``
+(``runs/route_thirteenth.rst``) ran the top's ECO stage again at commit
+21ff1a4 on the routed top of run ``route_twelfth``
+(``runs/route_twelfth.rst``, commit ae160a9), whose lane is that of run
+``route_eleventh`` (``runs/route_eleventh.rst``, commit 398bd22), and signed
+the top again; the lane's last sign-off is route_twelfth's second one, at
+commit 47dba81. Judged with the project's sign-off command, the lane ends
+``SIGNOFF OPEN`` (clock-pin slew at TT, under its pending row) and the top
+ends ``SIGNOFF FAIL`` on its power and timing record, which the record
+run of the same build wrote only after the sign-off had compared it, with
+setup, port skew, clock-pin slew and IR open under their pending rows. The hand-off views of ``make views`` come from these routed
+databases.
 
 =======================================  ========  ======================================================  ==============
 item                                     state     figure                                                  record
 =======================================  ========  ======================================================  ==============
-lane sign-off                            open      ``SIGNOFF OPEN``, 28 checks; clock-pin slew 61.44 ps    route_twelfth
+lane sign-off                            open      ``SIGNOFF OPEN``, 28 checks; clock-pin slew 61.44 ps    route_twelfth (2)
                                                    at TT at 3 pins
 lane setup and hold, every mode          closed    +3.4 ps setup, +3.3 ps hold                             route_twelfth
 lane LVS, DRC and IR                     closed    no router marker, IR 0.364%                             route_twelfth
 shift simulation, lane                   closed    every chain passes at zero delay, SS and FF             route_twelfth
-shift simulation, top                    closed    every chain passes at zero delay, SS and FF             route_twelfth
+shift simulation, top                    closed    every chain passes at zero delay, SS and FF             route_thirteenth
 IR, both levels added, own script        closed    1.690% VDD, 1.857% VSS against 3%                       route_twelfth 
-top gate-level simulation                closed    every test, test mode included                          route_twelfth
-top hold, every mode                     closed    +3.3 ps                                                 route_twelfth
-top setup                                open      func -43.6 ps at SS into split clock-gate enables;      route_twelfth
-                                                   output -19.1 ps at ``scan_out[63]``
-top clock-pin slew                       open      82.7 ps at TT against 60 at 7 pins of one distributor   route_twelfth
+top gate-level simulation                closed    every test, test mode included                          route_thirteenth
+top hold, every mode                     closed    +3.3 ps                                                 route_thirteenth
+top setup                                open      func -9.5 ps at SS into split clock-gate enables;       route_thirteenth
+                                                   output -20.2 ps at ``scan_out[63]``
+top clock-pin slew                       open      82.7 ps at TT against 60 at 7 pins of one distributor   route_thirteenth
                                                    tap
-top port-register skew                   open      76.7 ps at SS against 50 ps,                            route_twelfth
+top port-register skew                   open      76.7 ps at SS against 50 ps,                            route_thirteenth
                                                    ``u_stream_b.spare_valid_reg`` late
-top routing, DRC and LVS                 closed    no router marker; kit deck and LVS pass                 route_twelfth
-reset assertion to the handshakes        closed    488.4 to 517.6 ps against 550 ps at SS                  route_twelfth
-group offsets in test                    closed    1.867 to 2.137 ns against 2.0 +- 0.2 ns                 route_twelfth
-flat timing and clock skew               open      setup -43.6 ps at SS; hold met; ``core_clk`` skew       route_twelfth
+top routing, DRC and LVS                 closed    sign-off's routing check, the kit deck and LVS pass     route_thirteenth
+reset assertion to the handshakes        closed    488.7 to 508.0 ps against 550 ps at SS                  route_thirteenth
+group offsets in test                    closed    1.867 to 2.136 ns against 2.0 +- 0.2 ns                 route_thirteenth
+flat timing and clock skew               open      setup -15.7 ps at SS; hold met; ``core_clk`` skew       route_thirteenth
                                                    133.4 ps at SS
-clock-tree slew at SS                    open      203.8 ps in the top, 121.7 ps in the lanes, against 60  route_twelfth
+clock-tree slew at SS                    open      203.3 ps in the top, 121.7 ps in the lanes, against 60  route_thirteenth
                                                    ps
-top IR, sign-off                         open      2.272% VDD, 2.298% VSS against 1.8%; a tool             route_twelfth
+top IR, sign-off                         open      2.272% VDD, 2.298% VSS against 1.8%; a tool             route_thirteenth
                                                    limitation, with the own script standing in
 =======================================  ========  ======================================================  ==============

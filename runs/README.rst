@@ -112,6 +112,8 @@ route_eleventh       chamoli_pmu  global route  -104.7     -5.47     -18.9      
 route_eleventh       chamoli_pmu  sign-off      -5.4(14)   -0.012    +6.1       \-        1    7,313
 route_twelfth        chamoli_pmu  global route  -163.6     -6.82     -12.6      \-        \-   \-
 route_twelfth        chamoli_pmu  sign-off      -43.6(15)  \-        +3.3       \-        0    7,334
+route_thirteenth     chamoli_pmu  routed ECO    -27.6      -0.13     +3.3       \-        0    7,333
+route_thirteenth     chamoli_pmu  sign-off      -9.5(16)   \-        +3.3       \-        0    7,333
 ===================  ===========  ============  =========  ========  =========  ========  ===  ==========
 
 (1) The whole sign-off run of the third route, stopped after 281 s once it
@@ -190,3 +192,9 @@ top and 61.44 ps in the lane (``route_eleventh.rst``).
 (15) Func at SS, enables of the split clock gates; output setup -19.1 ps;
 port-register skew 76.7 ps and clock-pin slew 82.7 ps at TT; the lane of
 route_eleventh, ``SIGNOFF OPEN`` (``route_twelfth.rst``).
+
+(16) Func at SS, enables of the distributor's tap gates (8 endpoints, from
+27); output setup -20.2 ps at ``scan_out[63]``; the top's ECO stage again on
+route_twelfth's routed top, with the port-register delay above the split
+gates and the setup edit session; the routed ECO row is the final report
+with the flow SDC (``route_thirteenth.rst``).

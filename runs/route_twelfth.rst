@@ -145,3 +145,19 @@ So the new register-port logic went through sign-off cleanly, but going
 back to route_ninth's top tree did not bring back route_ninth's top: the
 split clock gates' enables, the distributor tap's gated leaf and the stream
 port register are the misses, each with its row.
+
+Sign-off again with the renewed pending file
+--------------------------------------------
+
+``make signoff THREADS=11 SIDE_CORES=3`` at commit 47dba81, on the same
+build (no stage's inputs had changed; only documents, the record and
+``signoff/pending`` had). Every figure came out as above, and with a row
+for each miss the verdicts are:
+
+* lane: ``SIGNOFF OPEN``, 28 checks passed, open ``clocks``;
+* top: ``SIGNOFF OPEN``, 26 checks passed, open ``ir``, ``slack``,
+  ``clocks`` and ``levels``; ``record`` passes (23 of 23 items) on the
+  record that ``--record`` wrote from this build;
+* the own scripts as above: flat timing, the clock report and the
+  clock-slew script fail, the rest pass (own IR 1.690% VDD and 1.857% VSS
+  functional again).

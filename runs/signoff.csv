@@ -11,12 +11,12 @@ chamoli_pmu,core_area_um2,121266
 chamoli_pmu,die_area_um2,124481
 chamoli_pmu,excepted_endpoints,10545
 chamoli_pmu,exceptions,21
-chamoli_pmu,hold_slack_ns,0.003266
+chamoli_pmu,hold_slack_ns,0.003315
 chamoli_pmu,max_delays_ns,6
 chamoli_pmu,multicycles,1
 chamoli_pmu,period_ns,1
-chamoli_pmu,power_mw,261.247
-chamoli_pmu,setup_slack_ns,-0.043635
+chamoli_pmu,power_mw,261.241
+chamoli_pmu,setup_slack_ns,-0.020172
 chamoli_pmu,synth_cells,30137
 chamoli_pmu,timed_endpoints,79286
 chamoli_pmu,wire_length_um,750479
