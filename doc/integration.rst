@@ -252,8 +252,8 @@ the SRAMs idle at 0.2 mW.
 
 In the build of ``top_eco_second`` both sums were inside the limit
 (``runs/top_eco_second.rst``, static drop at TT, 0.7 V), as they are in
-that of ``route_twelfth`` (1.690% VDD and 1.857% VSS functional, 0.265%
-and 0.265% in shift, ``runs/route_twelfth.rst``). The table is
+that of ``route_thirteenth`` (1.689% VDD and 1.857% VSS functional,
+0.265% and 0.265% in shift, ``runs/route_thirteenth.rst``). The table is
 top_eco_second's, whose record gives the split by level. The block drew
 180.6 mW in the functional window there, 124 mW of it in the SRAMs, and
 23.0 mW in shift.
@@ -380,7 +380,7 @@ lane setup and hold, every mode          closed    +3.4 ps setup, +3.3 ps hold  
 lane LVS, DRC and IR                     closed    no router marker, IR 0.364%                             route_twelfth
 shift simulation, lane                   closed    every chain passes at zero delay, SS and FF             route_twelfth
 shift simulation, top                    closed    every chain passes at zero delay, SS and FF             route_thirteenth
-IR, both levels added, own script        closed    1.690% VDD, 1.857% VSS against 3%                       route_twelfth 
+IR, both levels added, own script        closed    1.689% VDD, 1.857% VSS against 3%                       route_thirteenth
 top gate-level simulation                closed    every test, test mode included                          route_thirteenth
 top hold, every mode                     closed    +3.3 ps                                                 route_thirteenth
 top setup                                open      func -9.5 ps at SS into split clock-gate enables;       route_thirteenth

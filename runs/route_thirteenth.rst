@@ -115,6 +115,17 @@ Own scripts on this build:
   setup at SS and FF, and the reset paths meet their bounds
   (``core_rst_n`` to the stream handshakes 488.7 to 508.0 ps against 550
   ps at SS, to ``reg_ack`` 723.7 ps against 3,000 ps);
+* the clock-slew script fails in every mode and corner (func at SS: 462
+  pins over 60 ps, the top's own tree 203.3 ps at
+  ``clkbuf_leaf_30_clk_regs/A``, the lanes 121.7 ps; TT 194.4 and 91.9 ps;
+  FF 192.6 and 78.7 ps);
+* the cell report passes (hold buffers 5.34% of the top's own cell area,
+  7.40% over the whole design; SLVT 324 of 159,225 cells);
+* the shift simulations pass at zero delay, SS and FF (lane 5,725 bits in
+  11 chains, top 34,678 bits in 66 chains);
+* the own IR script passes (1.689% VDD and 1.857% VSS functional over both
+  levels, the top's share 1.248% and 1.402% against 2.25%; shift 0.265% on
+  each rail);
 * the clock report fails as on route_twelfth (``core_clk`` skew over the
   die 133.4 ps at SS, u_lane0's mean 36.0 ps after the top's, group 0
   skew 135.5 ps at SS, capture arrivals 143.0 ps at SS and 101.9 ps at
