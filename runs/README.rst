@@ -193,8 +193,8 @@ top and 61.44 ps in the lane (``route_eleventh.rst``).
 port-register skew 76.7 ps and clock-pin slew 82.7 ps at TT; the lane of
 route_eleventh, ``SIGNOFF OPEN`` (``route_twelfth.rst``).
 
-(16) Func at SS, enables of the distributor's tap gates (8 endpoints, from
-27); output setup -20.2 ps at ``scan_out[63]``; the top's ECO stage again on
+(16) Func at SS, the worst into a split clock gate's enable in a
+distributor tap (8 endpoints, from 27); output setup -20.2 ps at ``scan_out[63]``; the top's ECO stage again on
 route_twelfth's routed top, with the port-register delay above the split
 gates and the setup edit session; the routed ECO row is the final report
 with the flow SDC (``route_thirteenth.rst``).

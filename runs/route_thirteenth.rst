@@ -89,6 +89,21 @@ routing, equivalence, crossings, the bench and mutants, gate-level
 simulation, electrical, exceptions and hold (+3.3 ps; capture setup +4.0
 ps) pass.
 
+The sign-off's own lines (``signoff run signoff/chamoli_pmu.toml -j 11``,
+shortened)::
+
+    OPEN  slack        64 of 66 items passed, 461 s
+            fail setup/func/SS: -0.009477 ns (at least 0), u_distributor.u_fanout_b.stage_keep[2]_reg/QN
+                 to u_distributor.u_fanout_b.g_tap[3].u_tap.u_main_gate.u_icg_split4/ENA; 8 of 22549 endpoints miss
+            fail output_setup/func/SS: -0.020172 ns (at least 0), u_lane3/scan_out[8] to scan_out[63];
+                 5 of 392 endpoints miss, by 0.05953 ns in all
+    PASS  lvs          7 of 7 items passed, 584 s
+    PASS  routing      6 of 6 items passed, 1161 s
+    PASS  drc          3 of 3 items passed, 1842 s
+    FAIL  record       22 of 23 items passed, 0 s
+            fail setup_slack_ns: -0.020172, recorded as -0.043635 (within 0.02)
+    SIGNOFF FAIL chamoli_pmu (not signed off): 25 passed; failed: record; open: ir, slack, clocks, levels
+
 Sign-off of the top on this build, item by item:
 
 * ``slack``: setup -9.5 ps in func at SS from
@@ -131,8 +146,31 @@ Own scripts on this build:
   skew 135.5 ps at SS, capture arrivals 143.0 ps at SS and 101.9 ps at
   FF).
 
-So moving the port-register delay above the split gates closed most of the
-enable misses (27 endpoints to 8, -43.6 to -9.5 ps), and the remaining ones
-are the distributor's tap gates, whose enables come from the same stage
-registers, and the drain's. The scan outputs are unchanged, since the setup
+So the ECO stage with the port-register delay above the split gates and
+the 11 larger drives took the misses from 27 endpoints to 8 (-43.6 to -9.5
+ps); which of the two gave how much was not measured apart. Sign-off's
+report names only the worst of the 8, a distributor tap's gate enable;
+the flow's final report with the flow SDC reads its misses into gate
+enables of the distributor's taps and of ``u_stream_b``, and the flat
+check reads one into a drain gate's enable as well. The scan outputs are unchanged, since the setup
 edit session, timing the trial swaps' result, saw them met.
+
+Weaknesses of the new clock pass, as landed
+-------------------------------------------
+
+* The setup edit session's clock-pin move has not run in a build: it moved
+  no pin here, so the stage's handling of a moved pin (taking the old net's
+  driver and a buffer on the new net off the stage's list of unchanged
+  cells, so that both nets are routed again) has not been exercised.
+* The walk from a register or buffer up to its clock gate is written twice,
+  in ``eco_setup_edits.tcl`` and in ``eco_clock.tcl``, and the clock pass
+  makes its setup edits by odb itself rather than through the shared edit
+  list of ``eco_common.tcl``, which the lane's ECO stage also reads; moving
+  either there would start the lane's ECO stage again.
+* The trial swap search repeats the main pass's search in func at SS; its
+  list is used only to choose the edits.
+* For a net whose whole chain went above its gate, the port-register
+  report (``reports/eco_port.txt``) and the log still print the net's own
+  line with ``0 x BUFx2`` before its driver; the gate's line above it gives
+  the chain.
+
