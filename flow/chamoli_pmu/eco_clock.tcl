@@ -34,6 +34,12 @@
 set port_target 44.0
 set port_cell BUFx2_ASAP7_75t_R
 set port_max_chain 3
+# Register clock pins over this slew (ps) at pin_slew_corner are read by the
+# same sessions, for the leaf-driver step below; sign-off's limit there is
+# 60 ps
+set pin_slew_limit 55.0
+set pin_slew_corner TT
+set pin_slew {}
 set port_dir [file join $build_dir eco_port]
 file delete -force $port_dir
 file mkdir $port_dir
@@ -42,7 +48,8 @@ foreach corner {SS TT FF} {
     lappend jobs [list "the port-register session at $corner" [file join $build_dir logs eco_port_$corner.log] \
                       eco_port_clock.tcl \
                       [list CORNER=$corner ECO_CLOCK_NAME=core_clk ECO_SPEF=$spef ECO_SWAPS_BASE=$swaps_file \
-                           ECO_PORT_OUT=[file join $port_dir $corner.txt] ECO_PORT_CELLS=$port_cell]]
+                           ECO_PORT_OUT=[file join $port_dir $corner.txt] ECO_PORT_CELLS=$port_cell \
+                           ECO_PIN_SLEW_LIMIT=$pin_slew_limit]]
 }
 parallel_sessions $jobs
 set port_corners {SS TT FF}
@@ -81,6 +88,10 @@ foreach corner $port_corners {
             cell {
                 dict set port_delay $corner [lindex $line 2]
             }
+            slew {
+                lassign $line - pin net driver value
+                dict set pin_slew $corner $pin [list $net $driver $value]
+            }
             default {
                 flow_fail "port-register session at $corner: unread line $line"
             }
@@ -97,6 +108,8 @@ set late_nets_file [file join $build_dir eco_clock_late_nets.txt]
 set edits [open $clock_edits_file w]
 set late_nets [open $late_nets_file w]
 init_free_sites
+set clock_moved {}
+set port_added {}
 set port_inserted 0
 set early_chains {}
 set port_report [open [file join $report_dir eco_port.txt] w]
@@ -164,6 +177,7 @@ dict for {net entry} $port_nets {
         set launch [expr {[dict exists $port_launch $net SS] ? [dict get $port_launch $net SS] : "none"}]
         set hold [expr {[dict exists $port_hold $net FF] ? [dict get $port_hold $net FF] : "none"}]
         dict set early_chains $net [list $chosen $driver_name $ranges $delays $launch $hold]
+        dict set port_added $net $chosen
         continue
     }
     if {$late} {
@@ -218,6 +232,7 @@ dict for {net entry} $port_nets {
             take $at $row_y [expr {$at + [[$inst getMaster] getWidth]}] [expr {$row_y + $row_height}]
             puts $edits [list move [$inst getName] $at $row_y $orient]
             lappend moved [$inst getName]
+            dict set clock_moved [$inst getName] 1
         }
         puts "eco: port registers on $net late ($ranges): [join $moved {, }] moved beside $beside, [format %.1f [microns $distance]] um from the driver's place"
         puts $port_report [list $net $ranges "[join $moved {, }] moved beside $beside"]
@@ -335,6 +350,115 @@ dict for {net entry} $early_chains {
     puts $port_report [list $net $ranges "$count x $port_cell before $driver_name" $delays "launch setup SS $launch" "capture hold FF $hold"]
 }
 
+# How many delay cells the setup session may put before the clock pin of a
+# gate with port registers under it: as many as keep every one of those
+# registers within the port target on the late side at every corner, with
+# the chains chosen above
+set gate_limits {}
+dict for {net entry} $port_nets {
+    set gate [gate_above_driver [lindex $entry 0]]
+    if {$gate eq ""} {
+        continue
+    }
+    set added [expr {[dict exists $port_added $net] ? [dict get $port_added $net] : 0}]
+    foreach corner $port_corners {
+        set delay [dict get $port_delay $corner]
+        set high [expr {[dict get $port_high $net $corner] + $added * $delay}]
+        set cells [expr {max(0, int(floor(($port_target - $high) / $delay)))}]
+        set name [$gate getName]
+        if {![dict exists $gate_limits $name] || $cells < [dict get $gate_limits $name]} {
+            dict set gate_limits $name $cells
+        }
+    }
+}
+set gate_limits_file [file join $build_dir eco_clock_gate_limits.txt]
+set channel [open $gate_limits_file w]
+dict for {name cells} $gate_limits {
+    puts $channel [list $name $cells]
+}
+close $channel
+# Every port register that the sessions read, one instance a line
+set port_registers_file [file join $build_dir eco_clock_port_registers.txt]
+set channel [open $port_registers_file w]
+foreach pin [lsort -unique [concat {*}[dict values $port_pins]]] {
+    puts $channel [regsub {/[^/]+$} $pin {}]
+}
+close $channel
+
+# Leaf drivers beside their registers: a clock net with register clock pins
+# over pin_slew_limit at pin_slew_corner whose driver, a buffer, stands away
+# from those registers has the driver moved to the free site nearest the
+# middle of its loads, so that the long wire is the driver's input, which
+# has one load, and no longer the net that fans out to the registers. On
+# route_thirteenth's top the leaf under u_distributor.u_fanout_b's gate
+# u_icg_split4 drove seven registers of g_tap[0] from 65 um away, and sign-off
+# read 82.7 ps at TT at their clock pins. Nets of port registers keep their
+# drivers, whose arrivals the port step above has set.
+set leaf_nets {}
+if {[dict exists $pin_slew $pin_slew_corner]} {
+    dict for {pin entry} [dict get $pin_slew $pin_slew_corner] {
+        lassign $entry net driver_name value
+        if {![dict exists $leaf_nets $net] || $value > [lindex [dict get $leaf_nets $net] 1]} {
+            dict set leaf_nets $net [list $driver_name $value $pin]
+        }
+    }
+}
+set leaf_moves 0
+dict for {net_name entry} $leaf_nets {
+    lassign $entry driver_name value pin
+    set what [format "%s (%.1f ps at %s at %s)" $net_name $value $pin_slew_corner $pin]
+    set driver [$block findInst $driver_name]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        puts "eco: leaf $what: driver $driver_name is no buffer: left"
+        continue
+    }
+    if {[dict exists $port_pins $net_name] || [dict exists $clock_moved $driver_name]} {
+        puts "eco: leaf $what: a net of port registers, or its driver moved already: left"
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            flow_fail "leaf $net_name: pin [[$iterm getInst] getName] has no place"
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+    }
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set cx [expr {round($sum_x / $loads)}]
+    set cy [expr {round($sum_y / $loads)}]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance < 10 * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+        puts [format "eco: leaf %s: driver %s stands %.1f um from the middle of its %d loads: left" \
+                  $what $driver_name [microns $distance] $loads]
+        continue
+    }
+    set place [free_place [[$driver getMaster] getWidth] $cx $cy]
+    if {$place eq ""} {
+        puts "eco: leaf $what: no free site near the middle of its loads: left"
+        continue
+    }
+    lassign $place at row_y orient
+    take $at $row_y [expr {$at + [[$driver getMaster] getWidth]}] [expr {$row_y + $row_height}]
+    puts $edits [list move $driver_name $at $row_y $orient]
+    dict set clock_moved $driver_name 1
+    incr leaf_moves
+    puts [format "eco: leaf %s: driver %s moved %.1f um, to the middle of its %d loads" \
+              $what $driver_name [microns $distance] $loads]
+    puts $port_report [list $net_name "leaf driver $driver_name moved [format %.1f [microns $distance]] um to its loads" \
+                           [format "%.1f ps at %s" $value $pin_slew_corner]]
+}
+puts "eco: $leaf_moves leaf drivers moved to their registers for clock-pin slew"
+
 close $edits
 close $late_nets
 close $port_report
@@ -381,7 +505,9 @@ file delete $setup_edits_file
 set log [file join $build_dir logs eco_setup_edits.log]
 if {[catch {exec env CORNER=SS ECO_SPEF=$spef ECO_SWAPS_BASE=$trial_swaps_file ECO_CLOCK_EDITS=$clock_edits_file \
         ECO_SETUP_EDITS=$setup_edits_file ECO_SETUP_EDIT_MARGIN=10 ECO_LAUNCH_REACH=20 ECO_LAUNCH_MAX=4 \
-        ECO_SIZE_MAX=40 openroad -exit -no_init -threads $::env(THREADS) \
+        ECO_SIZE_MAX=40 ECO_OUTPUT_EDIT_MARGIN=30 ECO_GATE_DELAY_CELL=$port_cell ECO_GATE_DELAY_MAX=3 \
+        ECO_GATE_LIMITS=$gate_limits_file ECO_GATE_CLOCK=core_clk \
+        ECO_PORT_REGISTERS=$port_registers_file openroad -exit -no_init -threads $::env(THREADS) \
         [file join $flow_dir lib eco_setup_edits.tcl] > $log 2>@1} message]} {
     flow_fail "setup edit session: $message (log in $log)"
 }
@@ -392,6 +518,7 @@ set channel [open $setup_edits_file]
 set setup_lines [split [string trim [read $channel]] \n]
 close $channel
 set setup_slack ""
+set gate_chains {}
 set setup_moves 0
 set setup_sizes 0
 foreach line $setup_lines {
@@ -465,6 +592,12 @@ foreach line $setup_lines {
             incr setup_sizes
             puts "eco: setup edit: $name from $old_master to $master_name at ($at, $row_y)"
         }
+        chain {
+            if {[llength $line] != 3} {
+                flow_fail "setup edit session: unread line $line"
+            }
+            lappend gate_chains [lrange $line 1 2]
+        }
         slack {
             set setup_slack [lrange $line 1 2]
         }
@@ -476,7 +609,31 @@ foreach line $setup_lines {
 if {$setup_slack eq ""} {
     flow_fail "setup edit session: no slack line (log in $log)"
 }
-puts "eco: $setup_moves clock pins and $setup_sizes larger drives for setup; worst slack at SS in that session [lindex $setup_slack 0] ps before and [lindex $setup_slack 1] ps after"
+# Delay cells before the clock pins of gates whose enables miss, in an edit
+# list of their own, applied here and then added to the pass's list, which
+# the sessions below start from
+if {[llength $gate_chains] > 0} {
+    set gate_edits_file [file join $build_dir eco_clock_gate_edits.txt]
+    set edits [open $gate_edits_file w]
+    foreach entry $gate_chains {
+        lassign $entry pin_name count
+        if {[$block findITerm $pin_name] eq "NULL"} {
+            flow_fail "setup edit chain $entry names no pin"
+        }
+        port_chain $pin_name $count
+        puts "eco: setup edit: $count x $port_cell before $pin_name"
+    }
+    close $edits
+    set ::env(ECO_CLOCK_EDITS) $gate_edits_file
+    set gate_applied [apply_clock_edits]
+    set ::env(ECO_CLOCK_EDITS) $clock_edits_file
+    set channel [open $clock_edits_file a]
+    foreach line $gate_applied {
+        puts $channel $line
+    }
+    close $channel
+}
+puts "eco: $setup_moves clock pins, $setup_sizes larger drives and [llength $gate_chains] delayed gates for setup; worst slack at SS in that session [lindex $setup_slack 0] ps before and [lindex $setup_slack 1] ps after"
 
 # The late nets' drivers to SLVT, kept where setup at their registers holds
 set added [swap_session "the clock swaps for late port registers" eco_clock_swaps.tcl \

@@ -20,6 +20,9 @@
 #     delay cell in ECO_PORT_CELLS, the median over up to 200 of its
 #     instances that drive one pin within 5 um, as a cell beside a clock
 #     buffer's input does
+#   slew PIN NET DRIVER PS: a register clock pin of ECO_CLOCK_NAME whose
+#     slew passes ECO_PIN_SLEW_LIMIT (ps), its clock net and that net's
+#     driver (only where ECO_PIN_SLEW_LIMIT is set)
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
@@ -218,5 +221,28 @@ foreach master $::env(ECO_PORT_CELLS) {
     set median [lindex $delays [expr {[llength $delays] / 2}]]
     puts "eco_port: $master measured on $seen instances, [format %.1f $median] ps"
     puts $channel [list cell $master [format %.2f $median]]
+}
+
+# Register clock pins over the slew limit, which sign-off reads at every
+# register clock pin
+if {[info exists ::env(ECO_PIN_SLEW_LIMIT)] && $::env(ECO_PIN_SLEW_LIMIT) ne ""} {
+    set slew_limit [expr {double($::env(ECO_PIN_SLEW_LIMIT))}]
+    set over 0
+    foreach pin_name [dict keys $latencies] {
+        set pin [get_pins $pin_name]
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            flow_fail "unread slew $slew at $pin_name"
+        }
+        if {$slew <= $slew_limit} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver [$net getFirstOutput]
+        set driver_name [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}]
+        puts $channel [list slew $pin_name [$net getName] $driver_name [format %.2f $slew]]
+        incr over
+    }
+    puts [format "eco_port: %d register clock pins over %.1f ps at %s" $over $slew_limit $corner]
 }
 close $channel

@@ -2,24 +2,31 @@
 # in a session of its own at one corner in mission mode against the
 # sign-off SDC, on the routed database with extracted parasitics, the swaps
 # found before (ECO_SWAPS_BASE) and the clock edits so far
-# (ECO_CLOCK_EDITS). It never saves its database. Two steps, each tried in
-# this session and undone where the path that asked for it did not gain:
+# (ECO_CLOCK_EDITS). It never saves its database. Three steps, each tried
+# in this session and undone where the path that asked for it did not gain:
 # - a register that launches a path under the margin into a clock gate's
 #   enable, behind a gated clock net that only buffers part from the gate's
 #   output, takes its clock pin onto the gate's output net, so that it
 #   launches as early as the gate allows. It must stand within
 #   ECO_LAUNCH_REACH um of the gate, launch to and capture from no port,
 #   and keep 20 ps over the margin at its data and scan pins;
-# - each cell on a path still under the margin into an output port or a
-#   clock gate's enable takes whichever larger drive of its function and
-#   flavour (OR5x2 for OR5x1, BUFx12f for BUFx3) gains most on that path,
-#   where the library has one with the same pins.
+# - each cell on a path still under the margin into a clock gate's enable,
+#   or under ECO_OUTPUT_EDIT_MARGIN into an output port, takes whichever
+#   larger drive of its function and flavour (OR5x2 for OR5x1, BUFx12f for
+#   BUFx3) gains most on that path, where the library has one with the same
+#   pins;
+# - a clock gate whose enable is still under the margin takes up to
+#   ECO_GATE_DELAY_MAX cells of ECO_GATE_DELAY_CELL before its clock pin,
+#   where the registers under it keep the margin on the paths they launch;
+#   a gate over port registers takes no more than ECO_GATE_LIMITS allows
+#   it, which keeps them within the port target.
 # A pin moved onto another net leaves both nets without parasitics in this
 # session, so the figures after a clock move are estimates until the clock
 # pass has routed and extracted the edits. It writes to ECO_SETUP_EDITS, one
 # Tcl list a line:
 #   connect PIN NET: the pin (instance/pin) onto the net
 #   resize INSTANCE MASTER: the instance in another master
+#   chain PIN COUNT: COUNT delay cells before the clock pin PIN of a gate
 #   slack BEFORE AFTER: the worst setup slack (ps) before and after
 # On route_twelfth's finished top (6_final, its parasitics, a reach of
 # 30 um), this session took the worst setup slack at SS from -43.6 to
@@ -32,6 +39,35 @@ source [file join [file dirname [info script]] eco_common.tcl]
 
 set corner $::env(CORNER)
 set margin $::env(ECO_SETUP_EDIT_MARGIN)
+set output_margin $::env(ECO_OUTPUT_EDIT_MARGIN)
+set gate_cell $::env(ECO_GATE_DELAY_CELL)
+set gate_max $::env(ECO_GATE_DELAY_MAX)
+# Gates with port registers under them, each with the most delay cells that
+# keep those registers within the port target (gate name and count, a line)
+set gate_limits {}
+set channel [open $::env(ECO_GATE_LIMITS)]
+foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    if {[llength $line] != 2 || ![string is integer -strict [lindex $line 1]]} {
+        flow_fail "unread gate limit $line in $::env(ECO_GATE_LIMITS)"
+    }
+    dict set gate_limits {*}$line
+}
+close $channel
+# Port registers, as the port step's sessions read them (instance names)
+set port_registers {}
+set channel [open $::env(ECO_PORT_REGISTERS)]
+foreach line [split [string trim [read $channel]] \n] {
+    if {$line ne ""} {
+        dict set port_registers $line 1
+    }
+}
+close $channel
+if {[dict size $port_registers] == 0} {
+    flow_fail "no port register in $::env(ECO_PORT_REGISTERS)"
+}
 set reach [expr {$::env(ECO_LAUNCH_REACH) * 1000}]
 set max_moves $::env(ECO_LAUNCH_MAX)
 set max_sizes $::env(ECO_SIZE_MAX)
@@ -39,8 +75,25 @@ load_mode_session func $corner $::env(ECO_SPEF) $::env(ECO_SWAPS_BASE)
 set block [ord::get_db_block]
 set out [open $::env(ECO_SETUP_EDITS) w]
 
+# The worst setup slack of any path group, from a path search: after the
+# trial cells of step 3 came and went on route_twelfth's routed top, the
+# tool's cached worst slack (worst_slack_cmd) read -1,553.9 ps, where the
+# same edits made afresh in a session of their own read -34.9 ps
 proc worst_slack_ps {} {
-    return [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set worst ""
+    foreach path [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        set value [get_property $path slack]
+        if {![string is double -strict $value]} {
+            flow_fail "unread slack $value"
+        }
+        if {$worst eq "" || $value < $worst} {
+            set worst $value
+        }
+    }
+    if {$worst eq ""} {
+        flow_fail "no timed path"
+    }
+    return $worst
 }
 set before [worst_slack_ps]
 puts [format "eco_setup: worst slack %.1f ps at %s before the edits" $before $corner]
@@ -224,15 +277,11 @@ proc larger_sizes {master} {
     }
     return $found
 }
-set sizes 0
-set done {}
-set resized {}
-for {set round 0} {$round < 4 * $max_sizes && $sizes < $max_sizes} {incr round} {
-    set gained 0
-    # Each path's cells are read before any edit, which leaves the path
-    # objects stale
+# The endpoint and the cells of each path into an output port or a clock
+# gate's enable, read at once: a path object is gone with the next search
+proc paths_for_sizes {found} {
     set paths {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+    foreach path $found {
         set end [get_property $path endpoint]
         if {![get_property $end is_port] && [get_property $end lib_pin_name] ne "ENA"} {
             continue
@@ -250,6 +299,19 @@ for {set round 0} {$round < 4 * $max_sizes && $sizes < $max_sizes} {incr round} 
         }
         lappend paths [list $end $cells]
     }
+    return $paths
+}
+set sizes 0
+set done {}
+set resized {}
+for {set round 0} {$round < 4 * $max_sizes && $sizes < $max_sizes} {incr round} {
+    set gained 0
+    # Each path's cells are read before any edit, which leaves the path
+    # objects stale
+    set paths [concat [paths_for_sizes [find_timing_paths -path_delay max -group_path_count 100 \
+                                            -endpoint_path_count 1 -slack_max $margin]] \
+                   [paths_for_sizes [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100 \
+                                         -endpoint_path_count 1 -slack_max $output_margin]]]
     foreach entry $paths {
         lassign $entry end cells
         set end_name [get_full_name $end]
@@ -308,6 +370,208 @@ for {set round 0} {$round < 4 * $max_sizes && $sizes < $max_sizes} {incr round} 
         break
     }
 }
+# Step 3: a clock gate whose enable is still under the margin takes a chain
+# of gate_cell before its clock pin, so that it takes its clock later and
+# its enable has that much more of the cycle: the fewest cells, up to
+# gate_max, that bring the enable to the margin, each kept only where the
+# enable gains and every path that the registers under the gate launch keeps
+# the margin, and no register under the gate arrives later than the
+# domain's latest register did. A gate with anything but buffers and
+# registers under it keeps its clock; one over port registers takes at most
+# the cells that ECO_GATE_LIMITS gives it, and one over a port register
+# (ECO_PORT_REGISTERS) that the limits don't name takes none. The hold that the
+# later clock takes from the enable and the registers' data pins is the ECO
+# stage's hold search's, in every mode and corner.
+proc loads_below_gate {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match *DF* $master] && ![[$inst getMaster] isBlock]} {
+                lappend registers $inst
+            } else {
+                return [list 0 $inst]
+            }
+        }
+    }
+    return [list 1 $registers]
+}
+proc launch_slack {registers} {
+    set worst 1e9
+    foreach inst $registers {
+        foreach term {Q QN} {
+            set iterm [$inst findITerm $term]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set value [get_property [get_pins [$inst getName]/$term] slack_max]
+            if {[string is double -strict $value]} {
+                set worst [expr {min($worst, $value)}]
+            }
+        }
+    }
+    return $worst
+}
+# One more cell at the head of the chain before a pin: it takes the net
+# that the pin, or the chain's first cell, had
+set trial_cells 0
+proc chain_one_more {head} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::gate_cell]
+    if {$master eq "NULL"} {
+        flow_fail "no master $::gate_cell"
+    }
+    set net [$head getNet]
+    lassign [$head getAvgXY] found x y
+    set name eco_setup_gate_trial_[incr ::trial_cells]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    $head disconnect
+    $head connect $out
+    [$inst findITerm Y] connect $out
+    [$inst findITerm A] connect $net
+    return $inst
+}
+proc chain_one_less {head inst} {
+    set net [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    $head disconnect
+    $head connect $net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
+# The latest clock arrival of the domain's registers (the project's clock
+# report reads its skew over the die at SS in mission mode): no gate's
+# registers are taken past it
+proc register_latency {inst} {
+    set pin [get_pins [$inst getName]/CLK]
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+        flow_fail "no active clock edge at [$inst getName]/CLK"
+    }
+    set found [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $found $::gate_clock]} {
+        flow_fail "[$inst getName]/CLK is not on $::gate_clock"
+    }
+    return [expr {[lindex [dict get $found $::gate_clock] 1] * 1e12}]
+}
+proc latest_below {registers} {
+    set latest -1e9
+    foreach inst $registers {
+        set latest [expr {max($latest, [register_latency $inst])}]
+    }
+    return $latest
+}
+set gate_clock $::env(ECO_GATE_CLOCK)
+if {[info commands ::clock_arrival::latencies] eq ""} {
+    flow_fail "the func SDC does not source the port-budget procedures"
+}
+set domain_latest -1e9
+set found [::clock_arrival::latencies [::clock_arrival::macros]]
+if {![dict exists $found $gate_clock]} {
+    flow_fail "no register on $gate_clock"
+}
+dict for {pin corners} [dict get $found $gate_clock] {
+    set value [lindex $corners 1]
+    if {![string is double -strict $value]} {
+        flow_fail "unread latency $value at [get_full_name $pin]"
+    }
+    set domain_latest [expr {max($domain_latest, $value * 1e12)}]
+}
+puts [format "eco_setup: latest register clock arrival on %s %.1f ps at %s" $gate_clock $domain_latest $corner]
+
+set gates {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port] || [get_property $end lib_pin_name] ne "ENA"} {
+        continue
+    }
+    set gate [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]] && [lsearch -exact $gates $gate] < 0} {
+        lappend gates $gate
+    }
+}
+set chains 0
+foreach gate $gates {
+    set name [$gate getName]
+    set enable [get_pins $name/ENA]
+    set enable_before [path_slack $enable]
+    if {$enable_before >= $margin} {
+        continue
+    }
+    lassign [loads_below_gate $gate] plain below
+    if {!$plain} {
+        puts "eco_setup: $name clocks [$below getName] ([[$below getMaster] getName]), neither buffer nor register: left"
+        continue
+    }
+    set most $gate_max
+    if {[dict exists $gate_limits $name]} {
+        set most [expr {min($gate_max, [dict get $gate_limits $name])}]
+        if {$most == 0} {
+            puts "eco_setup: $name clocks port registers with no room under the port target: left"
+            continue
+        }
+    } else {
+        set at_port ""
+        foreach inst $below {
+            if {[dict exists $port_registers [string map {\\ {}} [$inst getName]]]} {
+                set at_port [$inst getName]
+                break
+            }
+        }
+        if {$at_port ne ""} {
+            puts "eco_setup: $name clocks the port register $at_port, and no limit names the gate: left"
+            continue
+        }
+    }
+    set launch_before [launch_slack $below]
+    set clock_pin [$gate findITerm CLK]
+    set head $clock_pin
+    set made {}
+    set enable_now $enable_before
+    set launch_now $launch_before
+    while {[llength $made] < $most} {
+        set inst [chain_one_more $head]
+        set enable_next [path_slack $enable]
+        set launch_next [launch_slack $below]
+        if {$enable_next <= $enable_now + 1.0 || $launch_next < $margin || [latest_below $below] > $domain_latest} {
+            chain_one_less $head $inst
+            break
+        }
+        lappend made $inst
+        set head [$inst findITerm A]
+        set enable_now $enable_next
+        set launch_now $launch_next
+        if {$enable_now >= $margin} {
+            break
+        }
+    }
+    if {[llength $made] == 0} {
+        puts [format "eco_setup: %s: enable %.1f ps, launch from its %d registers %.1f ps: no delay cell gains: left" \
+                  $name $enable_before [llength $below] $launch_before]
+        continue
+    }
+    puts $out [list chain $name/CLK [llength $made]]
+    incr chains
+    puts [format "eco_setup: %d x %s before %s/CLK: enable %.1f to %.1f ps, launch from its %d registers %.1f to %.1f ps" \
+              [llength $made] $gate_cell $name $enable_before $enable_now [llength $below] $launch_before $launch_now]
+}
+puts "eco_setup: $chains clock gates take a later clock"
+
 # One line an instance, with its last master
 dict for {name master} $resized {
     puts $out [list resize $name $master]
