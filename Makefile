@@ -218,7 +218,7 @@ top_place := $(BUILD)/chamoli_pmu/stamps/place.$(call key,$(TOP_FLOW) flow/lib/p
 top_clock := $(BUILD)/chamoli_pmu/stamps/clock.$(call key,$(TOP_FLOW) flow/lib/clock.tcl flow/lib/clock_tree.tcl flow/lib/clock_balance.tcl $(TOP_SCRIPTS)/clock.tcl,$(notdir $(top_place)))
 top_global_route := $(BUILD)/chamoli_pmu/stamps/global_route.$(call key,$(TOP_FLOW) flow/lib/global_route.tcl $(wildcard $(TOP_SCRIPTS)/global_route.tcl),$(notdir $(top_clock)))
 top_detail_route := $(BUILD)/chamoli_pmu/stamps/detail_route.$(call key,$(TOP_FLOW) flow/lib/detail_route.tcl,$(notdir $(top_global_route)))
-top_eco := $(BUILD)/chamoli_pmu/stamps/eco.$(call key,$(TOP_FLOW) flow/lib/eco.tcl flow/lib/eco_common.tcl flow/lib/eco_swaps.tcl flow/lib/eco_route.tcl flow/lib/eco_check.tcl flow/lib/eco_hold.tcl flow/lib/eco_hold_edit.tcl flow/lib/eco_clock_swaps.tcl flow/lib/eco_port_clock.tcl flow/lib/eco_setup_edits.tcl flow/lib/extract.tcl flow/lib/extract_rc.tcl $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco_clock.tcl,$(notdir $(top_detail_route)))
+top_eco := $(BUILD)/chamoli_pmu/stamps/eco.$(call key,$(TOP_FLOW) flow/lib/eco.tcl flow/lib/eco_common.tcl flow/lib/eco_swaps.tcl flow/lib/eco_route.tcl flow/lib/eco_check.tcl flow/lib/eco_hold.tcl flow/lib/eco_hold_edit.tcl flow/lib/eco_clock_swaps.tcl flow/lib/eco_port_clock.tcl flow/lib/eco_setup_edits.tcl flow/lib/eco_gate_hold.tcl flow/lib/extract.tcl flow/lib/extract_rc.tcl $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco_clock.tcl,$(notdir $(top_detail_route)))
 top_finish := $(BUILD)/chamoli_pmu/stamps/finish.$(call key,$(TOP_FLOW) flow/lib/finish.tcl flow/lib/extract_rc.tcl,$(notdir $(top_eco)))
 top_gds := $(BUILD)/chamoli_pmu/stamps/gds.$(call key,$(KIT_GDS) $(LANE_DEF) scripts/gds_prefix.py,$(notdir $(top_finish)))
 

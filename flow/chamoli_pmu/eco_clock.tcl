@@ -500,6 +500,47 @@ if {[catch {exec env SDC_FILE=[file join $flow_dir .. constraints $level func.sd
 if {![file readable $trial_swaps_file]} {
     flow_fail "the trial swap search wrote no list (log in $log)"
 }
+# Hold room under every clock gate at FF in each mode (eco_gate_hold.tcl),
+# where the delay cells cost most hold, as cells of port_cell that leave
+# gate_hold_margin ps of hold at every register under the gate and at its
+# enable. On route_twelfth's routed top, the registers under the split gates
+# of g_tap[3] and u_stream_b had 18.4 to 21.4 ps of hold at FF in mission
+# and capture modes, so one BUFx2 (16.2 ps there) fits and two would have
+# left hold to repair at some 30 registers a gate.
+set gate_hold_margin 3.0
+set gate_hold_dir [file join $build_dir eco_gate_hold]
+file delete -force $gate_hold_dir
+file mkdir $gate_hold_dir
+set jobs {}
+foreach mode {func shift capture} {
+    lappend jobs [list "the gate hold session in $mode at FF" [file join $build_dir logs eco_gate_hold_$mode.log] \
+                      eco_gate_hold.tcl \
+                      [list ECO_MODE=$mode CORNER=FF ECO_SPEF=$spef ECO_SWAPS_BASE=$trial_swaps_file \
+                           ECO_CLOCK_EDITS=$clock_edits_file ECO_GATE_HOLD_OUT=[file join $gate_hold_dir $mode.txt]]]
+}
+parallel_sessions $jobs
+set gate_hold {}
+foreach mode {func shift capture} {
+    set channel [open [file join $gate_hold_dir $mode.txt]]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {[llength $line] != 3 || [lindex $line 0] ne "gate"} {
+            flow_fail "gate hold session in $mode: unread line $line"
+        }
+        lassign $line - name value
+        if {![dict exists $gate_hold $name] || $value < [dict get $gate_hold $name]} {
+            dict set gate_hold $name $value
+        }
+    }
+    close $channel
+}
+set gate_hold_file [file join $build_dir eco_clock_gate_hold.txt]
+set channel [open $gate_hold_file w]
+set hold_delay [dict get $port_delay FF]
+dict for {name value} $gate_hold {
+    puts $channel [list $name [expr {max(0, int(floor(($value - $gate_hold_margin) / $hold_delay)))}]]
+}
+close $channel
+
 set setup_edits_file [file join $build_dir eco_clock_setup_edits.txt]
 file delete $setup_edits_file
 set log [file join $build_dir logs eco_setup_edits.log]
@@ -507,7 +548,7 @@ if {[catch {exec env CORNER=SS ECO_SPEF=$spef ECO_SWAPS_BASE=$trial_swaps_file E
         ECO_SETUP_EDITS=$setup_edits_file ECO_SETUP_EDIT_MARGIN=10 ECO_LAUNCH_REACH=20 ECO_LAUNCH_MAX=4 \
         ECO_SIZE_MAX=40 ECO_OUTPUT_EDIT_MARGIN=30 ECO_GATE_DELAY_CELL=$port_cell ECO_GATE_DELAY_MAX=3 \
         ECO_GATE_LIMITS=$gate_limits_file ECO_GATE_CLOCK=core_clk \
-        ECO_PORT_REGISTERS=$port_registers_file openroad -exit -no_init -threads $::env(THREADS) \
+        ECO_PORT_REGISTERS=$port_registers_file ECO_GATE_HOLD=$gate_hold_file openroad -exit -no_init -threads $::env(THREADS) \
         [file join $flow_dir lib eco_setup_edits.tcl] > $log 2>@1} message]} {
     flow_fail "setup edit session: $message (log in $log)"
 }

@@ -19,7 +19,8 @@
 #   ECO_GATE_DELAY_MAX cells of ECO_GATE_DELAY_CELL before its clock pin,
 #   where the registers under it keep the margin on the paths they launch;
 #   a gate over port registers takes no more than ECO_GATE_LIMITS allows
-#   it, which keeps them within the port target.
+#   it, which keeps them within the port target, and no gate more than
+#   ECO_GATE_HOLD allows it, which keeps hold under it.
 # A pin moved onto another net leaves both nets without parasitics in this
 # session, so the figures after a clock move are estimates until the clock
 # pass has routed and extracted the edits. It writes to ECO_SETUP_EDITS, one
@@ -56,6 +57,23 @@ foreach line [split [string trim [read $channel]] \n] {
     dict set gate_limits {*}$line
 }
 close $channel
+# Gates with the most delay cells that the hold under them allows (gate name
+# and count, a line); a gate not named takes none
+set gate_hold {}
+set channel [open $::env(ECO_GATE_HOLD)]
+foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    if {[llength $line] != 2 || ![string is integer -strict [lindex $line 1]]} {
+        flow_fail "unread gate hold limit $line in $::env(ECO_GATE_HOLD)"
+    }
+    dict set gate_hold {*}$line
+}
+close $channel
+if {[dict size $gate_hold] == 0} {
+    flow_fail "no gate in $::env(ECO_GATE_HOLD)"
+}
 # Port registers, as the port step's sessions read them (instance names)
 set port_registers {}
 set channel [open $::env(ECO_PORT_REGISTERS)]
@@ -377,7 +395,8 @@ for {set round 0} {$round < 4 * $max_sizes && $sizes < $max_sizes} {incr round} 
 # enable gains and every path that the registers under the gate launch keeps
 # the margin, and no register under the gate arrives later than the
 # domain's latest register did. A gate with anything but buffers and
-# registers under it keeps its clock; one over port registers takes at most
+# registers under it keeps its clock, and none takes more than the hold
+# under it allows (ECO_GATE_HOLD); one over port registers takes at most
 # the cells that ECO_GATE_LIMITS gives it, and one over a port register
 # (ECO_PORT_REGISTERS) that the limits don't name takes none. The hold that the
 # later clock takes from the enable and the registers' data pins is the ECO
@@ -518,7 +537,11 @@ foreach gate $gates {
         puts "eco_setup: $name clocks [$below getName] ([[$below getMaster] getName]), neither buffer nor register: left"
         continue
     }
-    set most $gate_max
+    set most [expr {[dict exists $gate_hold $name] ? min($gate_max, [dict get $gate_hold $name]) : 0}]
+    if {$most == 0} {
+        puts "eco_setup: $name: no hold room under it for a delay cell: left"
+        continue
+    }
     if {[dict exists $gate_limits $name]} {
         set most [expr {min($gate_max, [dict get $gate_limits $name])}]
         if {$most == 0} {
