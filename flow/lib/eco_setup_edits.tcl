@@ -543,7 +543,7 @@ foreach gate $gates {
         continue
     }
     if {[dict exists $gate_limits $name]} {
-        set most [expr {min($gate_max, [dict get $gate_limits $name])}]
+        set most [expr {min($most, [dict get $gate_limits $name])}]
         if {$most == 0} {
             puts "eco_setup: $name clocks port registers with no room under the port target: left"
             continue
