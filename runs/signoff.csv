@@ -32,10 +32,10 @@ merge_lane,core_area_um2,20196.5
 merge_lane,die_area_um2,20698
 merge_lane,excepted_endpoints,0
 merge_lane,exceptions,6
-merge_lane,hold_slack_ns,0.009565
+merge_lane,hold_slack_ns,0.002332
 merge_lane,period_ns,1
-merge_lane,power_mw,56.9194
-merge_lane,setup_slack_ns,0.00515
+merge_lane,power_mw,56.9221
+merge_lane,setup_slack_ns,0.00842
 merge_lane,synth_cells,20917
 merge_lane,timed_endpoints,39769
 merge_lane,wire_length_um,363129
