@@ -358,27 +358,27 @@ it is taken as the first beat of a new tile.
 Sign-off status
 ---------------
 
-Neither level is signed off. Run ``route_thirteenth``
-(``runs/route_thirteenth.rst``) ran the top's ECO stage again at commit
-21ff1a4 on the routed top of run ``route_twelfth``
-(``runs/route_twelfth.rst``, commit ae160a9), whose lane is that of run
-``route_eleventh`` (``runs/route_eleventh.rst``, commit 398bd22), and signed
-the top again; the lane's last sign-off is route_twelfth's second one, at
-commit 47dba81. Judged with the project's sign-off command, the lane ends
-``SIGNOFF OPEN`` (clock-pin slew at TT, under its pending row) and the top
-ends ``SIGNOFF FAIL`` on its power and timing record, which the record
-run of the same build wrote only after the sign-off had compared it, with
-setup, port skew, clock-pin slew and IR open under their pending rows. The hand-off views of ``make views`` come from these routed
-databases.
+The lane is signed off; the top is not. The lane of run
+``route_fourteenth`` (``runs/route_fourteenth.rst``, commit 71ec2e6 with
+the lane scripts of commit da0c920) ends ``SIGNOFF PASS``. The last
+finished top is that of run ``route_thirteenth``
+(``runs/route_thirteenth.rst``, commit 21ff1a4), built and signed on the
+lane of run ``route_eleventh`` (commit 398bd22), a lane with another clock
+tree: it ends ``SIGNOFF FAIL`` on its power and timing record, which the
+record run of that build wrote only after the sign-off had compared it,
+with setup, port skew, clock-pin slew and IR open under their pending
+rows. No top has yet been finished on route_fourteenth's lane with the
+current top scripts, so the two levels' hand-off views of ``make views``
+on one build folder are not yet signed off together.
 
 =======================================  ========  ======================================================  ==============
 item                                     state     figure                                                  record
 =======================================  ========  ======================================================  ==============
-lane sign-off                            open      ``SIGNOFF OPEN``, 28 checks; clock-pin slew 61.44 ps    route_twelfth (2)
-                                                   at TT at 3 pins
-lane setup and hold, every mode          closed    +3.4 ps setup, +3.3 ps hold                             route_twelfth
-lane LVS, DRC and IR                     closed    no router marker, IR 0.364%                             route_twelfth
-shift simulation, lane                   closed    every chain passes at zero delay, SS and FF             route_twelfth
+lane sign-off                            closed    ``SIGNOFF PASS``, 29 checks; clock-pin slew 58.0 ps     route_fourteenth
+                                                   at TT
+lane setup and hold, every mode          closed    +8.4 ps setup, +2.3 ps hold                             route_fourteenth
+lane LVS, DRC and IR                     closed    no router marker, IR 0.343% VDD, 0.348% VSS             route_fourteenth
+shift simulation, lane                   closed    every chain passes at zero delay, SS and FF             route_fourteenth
 shift simulation, top                    closed    every chain passes at zero delay, SS and FF             route_thirteenth
 IR, both levels added, own script        closed    1.689% VDD, 1.857% VSS against 3%                       route_thirteenth
 top gate-level simulation                closed    every test, test mode included                          route_thirteenth

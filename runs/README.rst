@@ -114,6 +114,11 @@ route_twelfth        chamoli_pmu  global route  -163.6     -6.82     -12.6      
 route_twelfth        chamoli_pmu  sign-off      -43.6(15)  \-        +3.3       \-        0    7,334
 route_thirteenth     chamoli_pmu  routed ECO    -27.6      -0.13     +3.3       \-        0    7,333
 route_thirteenth     chamoli_pmu  sign-off      -9.5(16)   \-        +3.3       \-        0    7,333
+route_fourteenth     merge_lane   global route  +13.5      0         +12.3      \-        \-   4,247
+route_fourteenth     merge_lane   routed        -22.0      -0.29     +2.3       \-        0    4,247
+route_fourteenth     merge_lane   routed ECO    +7.1       0         +2.3       \-        0    4,247
+route_fourteenth     merge_lane   sign-off      +8.4(17)   0         +2.3       \-        0    4,247
+route_fourteenth     chamoli_pmu  global route  -112.7     -3.31     -5.8       \-        \-   \-
 ===================  ===========  ============  =========  ========  =========  ========  ===  ==========
 
 (1) The whole sign-off run of the third route, stopped after 281 s once it
@@ -198,3 +203,8 @@ distributor tap (8 endpoints, from 27); output setup -20.2 ps at ``scan_out[63]`
 route_twelfth's routed top, with the port-register delay above the split
 gates and the setup edit session; the routed ECO row is the final report
 with the flow SDC (``route_thirteenth.rst``).
+
+(17) ``SIGNOFF PASS``; the lane scripts of commit da0c920 (route_ninth's
+tree) from an empty build folder; clock-pin slew 58.0 ps at TT. The top on
+this lane was in detailed route when the record was written
+(``route_fourteenth.rst``).
