@@ -111,7 +111,10 @@ Stage times at twelve threads: floorplan 20 s, place 277 s, clock 1,295 s,
 global route 2,533 s. Global route read setup -112.7 ps (TNS -3.31 ns) and
 hold -5.8 ps with the flow SDC, against route_twelfth's -163.6 ps at the
 same stage. Detailed routing took 2,027 s for its first pass (16,016
-markers) and was still running when this record was written; the ECO stage
+markers); its first optimization pass stood at 80% with 6,726 markers
+after another 2,626 s, when this record was written (route_ninth's top
+routed clean in 3,509 s at eleven threads on another machine), and the
+run ended with its session; the ECO stage
 with the new clock pass, finish, views, GDS, the top's record and sign-off
 and the own scripts have not run on this build. Nothing in this record
 yet shows whether the new clock pass closes top setup and output setup at
