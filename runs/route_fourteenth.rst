@@ -114,7 +114,7 @@ same stage. Detailed routing took 2,027 s for its first pass (16,016
 markers); its first optimization pass stood at 80% with 6,726 markers
 after another 2,626 s, when this record was written (route_ninth's top
 routed clean in 3,509 s at eleven threads on another machine), and the
-run ended with its session; the ECO stage
+run ended there, unfinished; the ECO stage
 with the new clock pass, finish, views, GDS, the top's record and sign-off
 and the own scripts have not run on this build. Nothing in this record
 yet shows whether the new clock pass closes top setup and output setup at
