@@ -7,10 +7,11 @@ lane's stages at their pinned eight threads). The lane's sign-off record
 (``signoff run signoff/merge_lane.toml --only power,slack,exceptions
 --record``) ran on the lane as soon as it was built and was committed
 (281fee2); the lane's full sign-off (``signoff run signoff/merge_lane.toml
--j 3``) ran beside the top's build. The top's sign-off record, then the
-top's full sign-off (``-j 10``) and the own scripts (``make own-checks
-THREADS=4``) ran on the finished top. Every figure below is from these runs
-unless it names another.
+-j 3``) then ran beside the top's build, in the checkout of 71ec2e6 with
+the record that 281fee2 commits, and ``make shift-sim-lane`` after it. The
+top's build did not finish (below), so no top record, top sign-off or own
+script ran on this build. Every figure below is from these runs unless it
+names another.
 
 What changed, and why
 ---------------------
@@ -95,7 +96,7 @@ clock-pin slew at TT            54.1 ps                58.0 ps at
 port-register skew (SS)         37.0 ps                34.4 ps
 IR (sign-off)                   0.343%, 0.348%         0.343%, 0.348%
 power                           56.92 mW               56.922 mW
-wire length                     363,014 um             362,890 um
+wire length                     363,014 um             3.6289e5 um
 cell area                       \-                     4,247.3 um2
 ==============================  =====================  ======================
 
