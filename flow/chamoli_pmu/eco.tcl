@@ -48,19 +48,6 @@ foreach {step corner} {slew SS late SS setup SS} {
     puts "eco: $added clock drivers to SLVT for $step"
 }
 
-# Hold in every mode and corner: endpoints under the target (ps) get a chain
-# of these cells, a buffer for the last few ps and the kit's delay cell,
-# within the endpoint's setup slack less the margin (ps), and at most so many
-# cells in all (eco_hold_edit.tcl), routed alone by the ECO stage
-# (eco_route.tcl)
-set eco_hold_cells {BUFx2_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set eco_hold_target 8
-set eco_setup_margin 10
-set eco_hold_max_cells 200
-# Slew: a pin of a standard cell over this (ps, 90% of the kit's 320 ps) at
-# SS in any mode gets a buffer of this kind halfway along its wire. On
-# route_eighth's top, place11432/A read 333 ps at sign-off at the far end of a
-# 110 um net from an INVx3.
-set eco_slew_limit 288
-set eco_slew_cell BUFx2_ASAP7_75t_R
-source [file join $flow_dir lib eco_hold_edit.tcl]
+# Hold in every mode and corner, and slew (eco_hold.tcl), which the stage's
+# hold passes repeat on this pass's routed result
+source [file join $level_dir eco_hold.tcl]

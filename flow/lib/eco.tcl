@@ -4,15 +4,9 @@
 # touched. The nets at the detailed router's last markers are
 # listed and left as routed.
 #
-# A level with clock edits (its eco_clock.tcl) runs the stage in two passes,
-# each an openroad process of its own: the clock pass makes the clock edits
-# on the routed database, routes the nets that they touched and writes
-# 5_2_clock.odb; the main pass then extracts that database and makes every
-# other edit on it, so that the swap and hold searches time the new clock
-# cells on extracted wires. (On route_ninth's top, timed in the same pass,
-# the new cells' input pins had no wire in the parasitics, and shift-mode
-# hold read -19.4 ps at sign-off behind a clock delay buffer whose net the
-# hold search had read some 20 ps too fast.)
+# A level with clock edits (its eco_clock.tcl) or hold passes (its
+# eco_hold.tcl) runs the stage in passes, each a process of its own that
+# runs this script (eco_passes.tcl).
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 file mkdir [file join $build_dir logs]
@@ -23,25 +17,22 @@ proc env_or {name default} {
 set eco_pass [env_or ECO_PASS ""]
 set eco_base [env_or ECO_BASE 5_2_route]
 set eco_out [env_or ECO_OUT 5_3_eco]
-# File names of the clock pass carry its name
-set eco_tag [expr {$eco_pass eq "clock" ? "eco_clock" : "eco"}]
-if {$eco_pass eq "" && [file exists [file join $level_dir eco_clock.tcl]]} {
-    foreach {pass base out} {clock 5_2_route 5_2_clock main 5_2_clock 5_3_eco} {
-        file delete [file join $build_dir $out.odb]
-        set log [file join $build_dir logs eco_pass_$pass.log]
-        if {[catch {exec env ECO_PASS=$pass ECO_BASE=$base ECO_OUT=$out \
-                openroad -exit -no_init -threads $::env(THREADS) [info script] > $log 2>@1} message]} {
-            flow_fail "ECO $pass pass: $message (log in $log)"
-        }
-        if {![file exists [file join $build_dir $out.odb]]} {
-            flow_fail "ECO $pass pass wrote no $out.odb (log in $log)"
-        }
-        puts "eco: $pass pass written to $out.odb (log in $log)"
-    }
-    exit 0
-}
-if {$eco_pass ni {"" clock main}} {
+if {$eco_pass ni {"" clock main hold}} {
     flow_fail "unknown ECO pass $eco_pass"
+}
+# File names of the clock pass and of each hold pass carry its name
+set eco_round [env_or ECO_HOLD_ROUND ""]
+if {$eco_pass eq "hold" && ![string is integer -strict $eco_round]} {
+    flow_fail "a hold pass without its number"
+}
+set eco_tag [dict get [list "" eco clock eco_clock main eco hold eco_hold_$eco_round] $eco_pass]
+
+# A level with passes runs them from here (eco_passes.tcl), each in a
+# process of its own that runs this script again
+if {$eco_pass eq "" && ([file exists [file join $level_dir eco_clock.tcl]] ||
+                        [file exists [file join $level_dir eco_hold.tcl]])} {
+    source [file join $flow_dir lib eco_passes.tcl]
+    exit 0
 }
 # The sessions of the stage read the pass's database (load_mode_session,
 # eco_swaps.tcl) and the route's checker writes its result (eco_check.tcl)
@@ -147,7 +138,7 @@ proc route_alone {nets routed iterations} {
                      ECO_NEXT=$next_file ECO_DEF_OUT=$def_out ECO_FINAL=[expr {$round == $rounds}]]
         # The round's route, then the checker on its DEF in a session of its own
         foreach script {eco_route eco_check} {
-            set log [file join $::build_dir logs ${script}[expr {$::eco_pass eq "clock" ? "_clock" : ""}]_$round.log]
+            set log [file join $::build_dir logs ${script}[string range $::eco_tag 3 end]_$round.log]
             if {[catch {exec env {*}$env openroad -exit -no_init -threads $::env(THREADS) \
                     [file join $::flow_dir lib $script.tcl] > $log 2>@1} message]} {
                 flow_fail "ECO route, round $round ($script): $message (log in $log)"
@@ -201,8 +192,9 @@ set swaps_file [file join $build_dir ${eco_tag}_swaps.txt]
 file delete $swaps_file
 set ::env(ECO_SPEF) $spef
 set ::env(ECO_SWAPS) $swaps_file
-if {$eco_pass eq "clock"} {
-    # The swap search comes in the main pass, on the clock edits
+if {$eco_pass in {clock hold}} {
+    # The swap search comes in the main pass, on the clock edits; a hold
+    # pass makes no swap
     close [open $swaps_file w]
 } elseif {[catch {exec openroad -exit -no_init -threads $::env(THREADS) \
         [file join $flow_dir lib eco_swaps.tcl] > [file join $build_dir logs eco_swaps.log] 2>@1} message]} {
@@ -230,7 +222,7 @@ foreach net [$block getNets] {
 
 set swaps [llength [apply_swaps $swaps_file]]
 puts "eco: $swaps threshold-voltage swaps applied"
-source [file join $level_dir [expr {$eco_pass eq "clock" ? "eco_clock.tcl" : "eco.tcl"}]]
+source [file join $level_dir [dict get {"" eco.tcl clock eco_clock.tcl main eco.tcl hold eco_hold.tcl} $eco_pass]]
 # No detailed placement here: the swaps keep every outline, and after them
 # it moved cells on the lane's third route, whose six nets then needed a new
 # route. A level's own edits that add or resize cells legalise them.

@@ -12,7 +12,8 @@
 # the last round allowed or the markers are those of the round before. When
 # no round follows, this session checks that every held net kept the wire
 # length that it had in the ECO stage and that every routed net has a wire,
-# and writes the stage's database, 5_3_eco.odb.
+# and writes the database of the stage, 5_3_eco.odb, or of its pass
+# (ECO_OUT).
 #
 # ECO_DEF_OUT names the round's DEF and ECO_TOUCHED, ECO_EARLIER, ECO_ROUND,
 # ECO_LENGTHS, ECO_CONNECT and ECO_CORE are as for eco_route.tcl; ECO_LAST

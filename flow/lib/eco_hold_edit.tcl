@@ -11,10 +11,16 @@
 # cell moves, and the ECO stage routes only the nets that the chains touch and
 # those whose wires cross the new cells (eco.tcl, eco_route.tcl). Output ports
 # take no chain and are reported. Sign-off times the result.
+#
+# In a hold pass of the stage (eco.tcl), on the routed result of the pass
+# before, the search files, logs and report carry the pass's name
+# (eco_tag), and the new cells' numbers follow those of the cells that the
+# passes before added.
 
 set hold_modes {func shift capture}
 set hold_corners {SS TT FF}
-set hold_dir [file join $build_dir eco_hold]
+set hold_name [expr {$eco_pass eq "hold" ? $eco_tag : "eco_hold"}]
+set hold_dir [file join $build_dir $hold_name]
 file delete -force $hold_dir
 file mkdir $hold_dir
 
@@ -29,7 +35,7 @@ proc hold_sessions {jobs} {
         while {[llength $pending] > 0 && [llength $running] < $::hold_parallel} {
             set pending [lassign $pending job]
             lassign $job mode corner out pins
-            set log [file join $::build_dir logs eco_hold_${mode}_$corner[expr {$pins eq "" ? "" : "_setup"}].log]
+            set log [file join $::build_dir logs $::hold_name[expr {$::hold_name eq "eco_hold" ? "" : "_search"}]_${mode}_$corner[expr {$pins eq "" ? "" : "_setup"}].log]
             file delete $out
             set env [list CORNER=$corner ECO_MODE=$mode ECO_HOLD_TARGET=$::eco_hold_target \
                          ECO_HOLD_CELLS=$::eco_hold_cells ECO_SPEF=$::spef ECO_SWAPS=$::swaps_file ECO_HOLD_OUT=$out ECO_HOLD_PINS=$pins \
@@ -173,7 +179,7 @@ proc chain_delay {chain table corner} {
 set plan {}
 set short 0
 set skipped 0
-set report [open [file join $report_dir eco_hold.txt] w]
+set report [open [file join $report_dir $hold_name.txt] w]
 puts $report "# pin, worst hold slack by corner (ps), worst setup slack by corner (ps), chain, result"
 dict for {pin corners} $holds {
     set fits {}
@@ -264,8 +270,20 @@ proc place_before {load net master cell_name net_name x y orient} {
     return $cell
 }
 
+# The highest number that the stage's cells of this prefix carry so far
+proc last_number {prefix} {
+    set last 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^${prefix}(\\d+)\$" [$inst getName] -> number] && $number > $last} {
+            set last $number
+        }
+    }
+    return $last
+}
+
 # The chains, placed from the endpoint back towards its driver
 set inserted 0
+set hold_first [last_number hold_eco_]
 dict for {name chain} $plan {
     set pin [get_pins $name]
     set iterm [sta::sta_to_db_pin $pin]
@@ -287,7 +305,8 @@ dict for {name chain} $plan {
             flow_fail "no free site for a delay cell near $name"
         }
         lassign $place at row_y orient
-        set cell [place_before $load $net $master hold_eco_[incr inserted] hold_eco_net_$inserted $at $row_y $orient]
+        set number [expr {$hold_first + [incr inserted]}]
+        set cell [place_before $load $net $master hold_eco_$number hold_eco_net_$number $at $row_y $orient]
         set load [$cell findITerm A]
         set x [expr {$at + [$master getWidth] / 2}]
         set y [expr {$row_y + $row_height / 2}]
@@ -296,6 +315,7 @@ dict for {name chain} $plan {
 
 # The slew buffers, halfway between the pin and its net's driver
 set slew_buffers 0
+set slew_first [last_number slew_eco_]
 dict for {name master_name} $slew_plan {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -325,7 +345,8 @@ dict for {name master_name} $slew_plan {
         flow_fail "no free site for a slew buffer between $name and its driver"
     }
     lassign $place at row_y orient
-    place_before $iterm $net $master slew_eco_[incr slew_buffers] slew_eco_net_$slew_buffers $at $row_y $orient
+    set number [expr {$slew_first + [incr slew_buffers]}]
+    place_before $iterm $net $master slew_eco_$number slew_eco_net_$number $at $row_y $orient
 }
 global_connect
 foreach port $ports {
