@@ -367,9 +367,14 @@ lane of run ``route_eleventh`` (commit 398bd22), a lane with another clock
 tree: it ends ``SIGNOFF FAIL`` on its power and timing record, which the
 record run of that build wrote only after the sign-off had compared it,
 with setup, port skew, clock-pin slew and IR open under their pending
-rows. No top has yet been finished on route_fourteenth's lane with the
-current top scripts, so the two levels' hand-off views of ``make views``
-on one build folder are not yet signed off together.
+rows. No top has yet been finished here on route_fourteenth's lane with
+the current top scripts, so the two levels' hand-off views of ``make views``
+on one build folder are not yet signed off together. A sign-off of commit
+411a706 built from an empty folder elsewhere read hold at FF in every mode
+-2.9 ps at ``u_skip_store.u_sram_a.u_macro/addr_in[3]`` (2 endpoints) and
+power 256.01 mW against the 261.24 mW of route_thirteenth's record; the
+ECO stage has since ended with hold passes that time hold again on each
+routed result, which no finished top has run yet.
 
 =======================================  ========  ======================================================  ==============
 item                                     state     figure                                                  record
@@ -382,7 +387,10 @@ shift simulation, lane                   closed    every chain passes at zero de
 shift simulation, top                    closed    every chain passes at zero delay, SS and FF             route_thirteenth
 IR, both levels added, own script        closed    1.689% VDD, 1.857% VSS against 3%                       route_thirteenth
 top gate-level simulation                closed    every test, test mode included                          route_thirteenth
-top hold, every mode                     closed    +3.3 ps                                                 route_thirteenth
+top hold, every mode                     open      -2.9 ps at FF at an SRAM address pin of                 411a706, built
+                                                   ``u_skip_store`` (route_thirteenth: +3.3 ps)            elsewhere
+top power record                         open      256.01 mW against the 261.24 mW recorded from           411a706, built
+                                                   route_thirteenth                                        elsewhere
 top setup                                open      func -9.5 ps at SS into split clock-gate enables;       route_thirteenth
                                                    output -20.2 ps at ``scan_out[63]``
 top clock-pin slew                       open      82.7 ps at TT against 60 at 7 pins of one distributor   route_thirteenth
