@@ -119,6 +119,7 @@ route_fourteenth     merge_lane   routed        -22.0      -0.29     +2.3       
 route_fourteenth     merge_lane   routed ECO    +7.1       0         +2.3       \-        0    4,247
 route_fourteenth     merge_lane   sign-off      +8.4(17)   0         +2.3       \-        0    4,247
 route_fourteenth     chamoli_pmu  global route  -112.7     -3.31     -5.8       \-        \-   \-
+eco_hold_passes      merge_lane   ECO trial     \-         \-        +12.1(18)  \-        0    \-
 ===================  ===========  ============  =========  ========  =========  ========  ===  ==========
 
 (1) The whole sign-off run of the third route, stopped after 281 s once it
@@ -208,3 +209,9 @@ with the flow SDC (``route_thirteenth.rst``).
 tree) from an empty build folder; clock-pin slew 58.0 ps at TT. The top on
 this lane was in detailed route when the record was written
 (``route_fourteenth.rst``).
+
+(18) Hold at FF in func after the ECO stage's main pass and three hold
+passes at a target of +12 ps, on a copy of the lane's level folder with
+the top's hold settings (+2.3 ps after the detailed route, +4.85 ps after
+the main pass); a trial of the passes, not a flow result
+(``eco_hold_passes.rst``).
