@@ -65,6 +65,29 @@ The passes, from their logs and hold reports:
 * hold pass 3: no pin under +12 ps in any mode or corner; its database is
   the stage's ``5_3_eco``.
 
+The hold reports of the four passes (``reports/eco_hold.txt`` and
+``reports/eco_hold_1.txt`` to ``eco_hold_3.txt`` of the trial's build
+folder), shortened to the pin, its hold slack, the chain and the result::
+
+    main    u_result1.u_macro/addr_in[7]            FF 2.33   BUFx2  repaired
+            _30236_/B2, ...entry[0][202]_reg/SI,
+            _29820_/A (slew 294.6 to 302.7 ps)                BUFx2  buffered for slew
+    hold 1  u_result1.u_macro/addr_in[7]            FF 4.85   BUFx2  repaired
+            u_result1.u_macro/wd_in[29]             FF 9.21   BUFx2  repaired
+            u_result1.u_macro/wd_in[13]             FF 9.42   BUFx2  repaired
+            u_result1.u_macro/wd_in[15]             FF 10.70  BUFx2  repaired
+            u_load.b_in_data[207]_reg/SI            FF 11.24  BUFx2  repaired
+            u_result1.u_macro/wd_in[14]             FF 11.36  BUFx2  repaired
+            u_result1.u_macro/wd_in[32]             FF 11.38  BUFx2  repaired
+            u_load.b_in_data[210]_reg/SI            FF 11.57  BUFx2  repaired
+            u_result1.u_macro/wd_in[10]             FF 11.87  BUFx2  repaired
+    hold 2  u_result1.u_macro/wd_in[30]             FF 11.57  BUFx2  repaired
+    hold 3  # 0 delay cells at 0 pins, 0 short of the target, 0 left
+
+No layout picture was committed for the trial: its database is the lane of
+route_fourteenth (``merge_lane_final.png``) with 11 BUFx2 and 3 slew
+buffers added, and it is not a flow result.
+
 The ECO stage took 2,706 s (the lane's own, without hold repair: 284 s).
 Setup at FF did not move; setup at SS was not timed here beyond the hold
 searches' own reading, whose setup slack at every chained pin was 667 ps or
@@ -79,6 +102,11 @@ chain that gained far less than its cell's measured delay at an SRAM input
 fell under the target after a pass's route without any chain of its own.
 The passes found both and repaired them; the stage ended with hold at or
 over the hold passes' target in every mode at FF.
+
+The script extracts ``5_2_route`` and ``5_3_main`` again after the
+stage, although the stage's main pass and first hold pass had written their
+parasitics with the same ``flow/lib/extract.tcl``; the repeat costs about a
+minute each and stays, so that the script is the one that ran.
 
 The trial does not show the top's figures: the top's ECO stage with hold
 passes has not run. The hold miss that a sign-off of a build of commit
