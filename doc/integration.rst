@@ -359,31 +359,34 @@ Sign-off status
 ---------------
 
 The lane is signed off; the top is not. The lane of run
-``route_fourteenth`` (``runs/route_fourteenth.rst``, commit 71ec2e6 with
-the lane scripts of commit da0c920) ends ``SIGNOFF PASS``. The last
+``route_fifteenth`` (``runs/route_fifteenth.rst``, built from an empty
+folder at commit 720078d, whose lane scripts are those of run
+``route_fourteenth``) ends ``SIGNOFF PASS``. The last
 finished top is that of run ``route_thirteenth``
 (``runs/route_thirteenth.rst``, commit 21ff1a4), built and signed on the
 lane of run ``route_eleventh`` (commit 398bd22), a lane with another clock
 tree: it ends ``SIGNOFF FAIL`` on its power and timing record, which the
 record run of that build wrote only after the sign-off had compared it,
 with setup, port skew, clock-pin slew and IR open under their pending
-rows. No top has yet been finished here on route_fourteenth's lane with
-the current top scripts, so the two levels' hand-off views of ``make views``
+rows. No top has yet been finished here on that lane with the current top
+scripts (route_fifteenth's top was routed and in its ECO stage when its
+record was written), so the two levels' hand-off views of ``make views``
 on one build folder are not yet signed off together. A sign-off of commit
 411a706 built from an empty folder elsewhere read hold at FF in every mode
 -2.9 ps at ``u_skip_store.u_sram_a.u_macro/addr_in[3]`` (2 endpoints) and
 power 256.01 mW against the 261.24 mW of route_thirteenth's record; the
 ECO stage has since ended with hold passes that time hold again on each
-routed result, which no finished top has run yet.
+routed result, which no finished top has run yet. On route_fifteenth's
+routed top, before the ECO stage, that pin reads +8.13 ps at FF in func.
 
 =======================================  ========  ======================================================  ==============
 item                                     state     figure                                                  record
 =======================================  ========  ======================================================  ==============
-lane sign-off                            closed    ``SIGNOFF PASS``, 29 checks; clock-pin slew 58.0 ps     route_fourteenth
+lane sign-off                            closed    ``SIGNOFF PASS``, 29 checks; clock-pin slew 58.0 ps     
                                                    at TT
-lane setup and hold, every mode          closed    +8.4 ps setup, +2.3 ps hold                             route_fourteenth
-lane LVS, DRC and IR                     closed    no router marker, IR 0.343% VDD, 0.348% VSS             route_fourteenth
-shift simulation, lane                   closed    every chain passes at zero delay, SS and FF             route_fourteenth
+lane setup and hold, every mode          closed    +8.4 ps setup, +2.3 ps hold                             
+lane LVS, DRC and IR                     closed    no router marker, IR 0.343% VDD, 0.348% VSS             
+shift simulation, lane                   closed    every chain passes at zero delay, SS and FF             
 shift simulation, top                    closed    every chain passes at zero delay, SS and FF             route_thirteenth
 IR, both levels added, own script        closed    1.689% VDD, 1.857% VSS against 3%                       route_thirteenth
 top gate-level simulation                closed    every test, test mode included                          route_thirteenth

@@ -120,6 +120,9 @@ route_fourteenth     merge_lane   routed ECO    +7.1       0         +2.3       
 route_fourteenth     merge_lane   sign-off      +8.4(17)   0         +2.3       \-        0    4,247
 route_fourteenth     chamoli_pmu  global route  -112.7     -3.31     -5.8       \-        \-   \-
 eco_hold_passes      merge_lane   ECO trial     \-         \-        +12.1(18)  \-        0    \-
+route_fifteenth      merge_lane   sign-off      +8.4(19)   0         +2.3       \-        0    4,247
+route_fifteenth      chamoli_pmu  global route  -112.7     -3.31     -5.8       \-        \-   7,258
+route_fifteenth      chamoli_pmu  routed        -109.9     -2.91     -3.9       \-        0    7,258
 ===================  ===========  ============  =========  ========  =========  ========  ===  ==========
 
 (1) The whole sign-off run of the third route, stopped after 281 s once it
@@ -215,3 +218,8 @@ passes at a target of +12 ps, on a copy of the lane's level folder with
 the top's hold settings (+2.3 ps after the detailed route, +4.85 ps after
 the main pass); a trial of the passes, not a flow result
 (``eco_hold_passes.rst``).
+
+(19) ``SIGNOFF PASS``, 29 checks; the lane of an empty build folder at
+commit 720078d, which repeated route_fourteenth's lane stage by stage. The
+top on it routed with no marker and was in its ECO stage when the record
+was written (``route_fifteenth.rst``).
