@@ -102,9 +102,10 @@ written them; this record has none of them.
 Where the build stood
 ---------------------
 
-When this record was written, the ECO stage's clock pass was routing its
-edits again after its first round (18 checker markers on the round's nets,
-16 nets into a second round). The main pass, the hold passes, finish,
+When this record was written, the ECO stage's clock pass was in the third
+round of its route: the route checker read 18 markers on the first round's
+nets (16 nets into the second round) and 5 on the second's (3 nets into the
+third). The main pass, the hold passes, finish,
 views, GDS, the top's record and sign-off and the own scripts had not run.
 The build folder keeps the routed top (``5_2_route``) and its stamp, so
 ``make top-gds top-views THREADS=12`` in the same folder starts at the ECO
