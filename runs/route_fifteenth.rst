@@ -102,10 +102,13 @@ written them; this record has none of them.
 Where the build stood
 ---------------------
 
-When this record was written, the ECO stage's clock pass was in the third
+When this record was written, the ECO stage's clock pass was in the last
 round of its route: the route checker read 18 markers on the first round's
-nets (16 nets into the second round) and 5 on the second's (3 nets into the
-third). The main pass, the hold passes, finish,
+nets (16 nets into the second round), 5 on the second's (3 nets into the
+third) and 5 on the third's (2 nets into the fourth, the last): four
+end-of-line markers on ``net14378`` at (438.86, 50.20) um and a short
+between VDD and ``clknet_0_u_stream_b.spare_clk`` at (218.60, 17.00) um.
+The fourth round was running. The main pass, the hold passes, finish,
 views, GDS, the top's record and sign-off and the own scripts had not run.
 The build folder keeps the routed top (``5_2_route``) and its stamp, so
 ``make top-gds top-views THREADS=12`` in the same folder starts at the ECO
