@@ -382,11 +382,11 @@ routed top, before the ECO stage, that pin reads +8.13 ps at FF in func.
 =======================================  ========  ======================================================  ==============
 item                                     state     figure                                                  record
 =======================================  ========  ======================================================  ==============
-lane sign-off                            closed    ``SIGNOFF PASS``, 29 checks; clock-pin slew 58.0 ps     
+lane sign-off                            closed    ``SIGNOFF PASS``, 29 checks; clock-pin slew 58.0 ps     route_fifteenth
                                                    at TT
-lane setup and hold, every mode          closed    +8.4 ps setup, +2.3 ps hold                             
-lane LVS, DRC and IR                     closed    no router marker, IR 0.343% VDD, 0.348% VSS             
-shift simulation, lane                   closed    every chain passes at zero delay, SS and FF             
+lane setup and hold, every mode          closed    +8.4 ps setup, +2.3 ps hold                             route_fifteenth
+lane LVS, DRC and IR                     closed    no router marker, IR 0.343% VDD, 0.348% VSS             route_fifteenth
+shift simulation, lane                   closed    every chain passes at zero delay, SS and FF             route_fifteenth
 shift simulation, top                    closed    every chain passes at zero delay, SS and FF             route_thirteenth
 IR, both levels added, own script        closed    1.689% VDD, 1.857% VSS against 3%                       route_thirteenth
 top gate-level simulation                closed    every test, test mode included                          route_thirteenth
